@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the requirements, with
+each finding shown by a concrete failing case. A second round of cases came later from
+the same kind of reading. Nothing was run in either round. The table keeps the result:
+the case, its severity, what was changed and the test or run that covers it. Test
+names are runs of the top-level testbench (``+test=NAME``) or project scripts.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 25 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - blocking
+     - Three voters over the same three nets are one function, so synthesis keeps one voter and one next-state cone for all three copies. One upset then reaches every copy and the copies sit side by side.
+     - Each copy (voter, next state, write decode, flops) is a kept instance ``*_tmr_a/_b/_c`` with every register kept, its own reset synchronizer output and an ungated clock.
+     - ``scripts/check_tmr_cones.py`` on the synthesized netlist in CI, seen to fail on a merged netlist; spacing report from the routed layout
+   * - R2
+     - serious
+     - An odd pass latency avoids bank conflicts only for two-cycle beats. The multiply pass and two-multiplier radix-4 passes use three-cycle beats, where a latency of 9 collides 253 times a pass.
+     - Latency 11 with ``L mod B != 0`` for beats of 2, 3 and 4 cycles; the multiply pass staggers its reads and writes each word when done.
+     - ``model/check_schedule.py`` for both multiplier counts in CI; bit-exact search results in the workload run
+   * - R3
+     - serious
+     - Two multipliers take about 9,400 cycles against the 7,200 goal, and their code spectrum overruns a 3,500-cycle guard. A one-chip code generator cannot load the code in 256 cycles.
+     - Sign-off build with three multipliers; guard minimum 3,500 (4,800 with two); four-chip code generator in the loader; a short guard skips the search and is reported.
+     - ``+test=guard`` (short guard); ``FIGURE search_cycles`` of the workload run
+   * - R4
+     - serious
+     - A four-word table load takes about 21 core cycles, so a sequencer read in the middle sees a new range with an old Doppler, and the write-back can undo a load.
+     - Records are read and written whole under one grant, the parser buffers a load, and a load of the slot's link cancels its write-back.
+     - ``+test=tables``
+   * - R5
+     - serious
+     - A reset of one domain cuts packets, and without framing the parser takes a held tail word as a header.
+     - First-word flags on both links; receivers discard up to the next first word; parser and arbiter abort when the other domain resets.
+     - ``+test=reset_core`` and ``+test=reset_fabric``, each with an access in the first cycle after the reset
+   * - R6
+     - serious
+     - The spectrum-bank buses need 278 signals through an 80 um gap with about 199 usable tracks.
+     - One 64-bit read bus and one 64-bit write bus; gap widened to about 120 um.
+     - Global-route congestion map at each floorplan change; routed overflow zero
+   * - R7
+     - minor
+     - A 300 um channel X2 would be 94% full.
+     - X2 is about 420 um.
+     - Placement density map and the utilization check
+   * - R8
+     - minor
+     - Frame stage one within 100 um of the north pins does not fit beside the top row.
+     - Corridor about 170 um at the top, stage registers within 300 um of their pins.
+     - ``scripts/check_floorplan.py`` in CI; frame port timing at sign-off
+   * - R9
+     - minor
+     - Index 512 is written one beat before index 2, so a search that replaces only on a greater metric keeps 512 on a tie.
+     - The search compares metric and index, with the index formed from the write address and lane position.
+     - ``+test=ties``
+   * - R10
+     - minor
+     - The SRAM read path has about 1.1 ns left once the scan flop's setup and derate are counted, not 1.4.
+     - Nothing but a buffer between DOUT and its register.
+     - Placed and signed-off timing of the SRAM read paths
+   * - R11
+     - minor
+     - The locked cell ceiling lets synthesis hold three times the estimate.
+     - The size is held by the sizing parameter, set to come nearest 32,000 cells and recorded at each synthesis.
+     - Cell count in every synthesis record (runs/)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 25 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - With both transforms scaled by 1/2,048 and a product scaled by 1/128, a preamble at a quarter of full scale leaves a correlation peak of about 4 LSB, and a weak one rounds to zero, so rounding picks the lag.
+     - Input widened left-justified, the code spectrum saturated into the low eight bits, and the product scaled by 1/4 instead of 1/128, rounded and saturated.
+     - Model tests on weak noisy bursts; ``+test=cases`` with the weak case
+   * - S2
+     - serious
+     - A reset of one domain cleared the other domain's FIFO half asynchronously, so a word could change while the running side captured it.
+     - No FIFO pointer is cleared by the other domain's reset. The half in reset stops, the running half empties the FIFO by moving its own pointer, and both are cleared only while both domains are in reset.
+     - ``+test=reset_core`` and ``+test=reset_fabric``
+   * - S3
+     - serious
+     - The packet parser was single, so one upset in its state could write the same false value into all three configuration copies.
+     - The parser's control state is triplicated and each configuration copy is written by its own copy's decode.
+     - ``scripts/check_tmr_cones.py``
+   * - S4
+     - serious
+     - A load that arrived between the record read and the slot start, or after the slot's end but before the write-back, was overwritten by the write-back.
+     - The protected window runs from the grant that reads the record to the grant that writes it back; a load of that link inside it cancels the write-back.
+     - ``+test=tables``, at both ends of the window
+   * - S5
+     - minor
+     - A time tag latched before the channel had aligned to the burst looked valid and gave the previous link's phase.
+     - Every time tag carries the slot index and a tracking-valid flag latched with the phases.
+     - ``+test=strobes``
+   * - S6
+     - serious
+     - A core reset in the middle of a four-word record write left a mixed record that was later used as valid.
+     - The core reset clears a valid bit for every schedule entry and link record; a complete load sets it, and the sequencer skips and reports any slot whose entry or record is not valid.
+     - ``+test=reset_core``

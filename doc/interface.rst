@@ -1,0 +1,434 @@
+Ranging modem interface
+=======================
+
+The modem is seen from outside through four groups of ports: the sample stream and
+epoch strobe on the west edge, the two packet links to the payload processor on the
+east edge, the frame bus that passes from north to south, and the test ports on the
+south edge. This note gives every port, packet, register and table entry, and the
+outcome wherever two requests can meet on one resource. Bits are numbered from 0,
+and every signed field is two's complement.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 133 MHz (7.52 ns)
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low, asserted asynchronously, released through a synchronizer
+   * - ``clk_fabric``
+     - in
+     - 1
+     -
+     - Fabric clock of the packet links, 50 MHz, asynchronous to ``clk_core``
+   * - ``rst_fabric_n``
+     - in
+     - 1
+     - async
+     - Fabric reset, active low
+   * - ``sample_data``
+     - in
+     - 16
+     - core
+     - One complex sample: I in bits 15:8, Q in bits 7:0, signed
+   * - ``sample_valid``
+     - in
+     - 1
+     - core
+     - ``sample_data`` holds a new sample in this cycle
+   * - ``epoch_strobe``
+     - in
+     - 1
+     - core
+     - One-cycle pulse from the timing unit; each pulse gives one time tag
+   * - ``link_in_data``
+     - in
+     - 32
+     - fabric
+     - Inbound packet word
+   * - ``link_in_first``
+     - in
+     - 1
+     - fabric
+     - The word is the first word (header) of a packet
+   * - ``link_in_valid``
+     - in
+     - 1
+     - fabric
+     - The sender offers a word
+   * - ``link_in_ready``
+     - out
+     - 1
+     - fabric
+     - The modem takes the word in this cycle if ``link_in_valid`` is high
+   * - ``link_out_data``
+     - out
+     - 32
+     - fabric
+     - Outbound packet word
+   * - ``link_out_first``
+     - out
+     - 1
+     - fabric
+     - The word is the first word of a packet
+   * - ``link_out_valid``
+     - out
+     - 1
+     - fabric
+     - The modem offers a word
+   * - ``link_out_ready``
+     - in
+     - 1
+     - fabric
+     - The payload processor takes the word in this cycle if ``link_out_valid`` is high
+   * - ``frame_in``
+     - in
+     - 137
+     - core
+     - Transmit frame bus from the north
+   * - ``frame_out``
+     - out
+     - 137
+     - core
+     - ``frame_in`` delayed by exactly two ``clk_core`` cycles
+   * - ``scan_in``
+     - in
+     - 8
+     - core, fabric
+     - Scan chain inputs; chain 7 is the fabric chain
+   * - ``scan_out``
+     - out
+     - 8
+     - core, fabric
+     - Scan chain outputs; low in functional mode
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable; also opens every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Test mode: reset synchronizers bypassed, SRAM enables held low
+
+A transfer on a link happens in every ``clk_fabric`` cycle in which valid and ready
+are both high. The sender may not withdraw a word it offers until it is taken, except
+through its own reset. ``sample_valid`` may be high at most every second core cycle;
+the nominal rate is 20.46 Msps, one sample every 6.5 core cycles on average.
+
+Every input is sampled on the rising edge of its clock. ``scan_en`` and ``test_mode``
+are held low in functional operation.
+
+Packets
+-------
+
+A packet is a header word with ``first`` high, followed by a fixed number of payload
+words with ``first`` low. The number of payload words follows from the type in bits
+31:28 of the header. Bits that the tables below do not name are zero when sent and
+ignored when received.
+
+Inbound packets
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Header fields
+     - Payload words
+   * - 0x1
+     - ``CONFIG_WRITE``
+     - register address in 7:0
+     - 1: the register value
+   * - 0x2
+     - ``CONFIG_READ``
+     - register address in 7:0
+     - 0
+   * - 0x3
+     - ``SCHEDULE_WRITE``
+     - slot in 7:0
+     - 1: the schedule entry
+   * - 0x4
+     - ``SCHEDULE_READ``
+     - slot in 7:0
+     - 0
+   * - 0x5
+     - ``LINK_WRITE``
+     - link in 5:0
+     - 8: record word 0 bits 31:0, word 0 bits 63:32, word 1 bits 31:0, and so on to word 3 bits 63:32
+   * - 0x6
+     - ``LINK_READ``
+     - link in 5:0
+     - 0
+
+The parser handles a malformed stream as follows, and counts each case in
+``STATUS.packet_errors``:
+
+- a header with any other type is dropped;
+- a word with ``first`` high that arrives before the open packet is complete ends that
+  packet, which is dropped without any effect, and starts a new packet;
+- a word with ``first`` low while no packet is open is dropped.
+
+A write takes effect only when its last word has arrived. A ``LINK_WRITE`` is
+buffered in full and then written to the link table as a whole record under one
+grant, so the sequencer never sees part of a load.
+
+Outbound packets
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Words
+     - Contents
+   * - 0x8
+     - ``SEARCH_RESULT``
+     - 3
+     - header: slot 27:20, link 19:14, flags 2:0; word 1: peak index 26:16, peak metric 12:0; word 2: metric sum 23:0
+   * - 0x9
+     - ``TIME_TAG``
+     - 4
+     - header: slot 27:20, tracking valid 19, epoch count 15:0; word 1: carrier cycles 31:16, code chips 9:0; word 2: code phase fraction; word 3: carrier phase fraction
+   * - 0xA
+     - ``READ_DATA``
+     - 2 or 9
+     - header: request type 27:24, entry valid 8, address 7:0; then one word for a register or a schedule entry, eight for a link record in the order of ``LINK_WRITE``
+
+The flags of ``SEARCH_RESULT`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``detected``
+     - The peak passed the detection threshold; tracking runs for the rest of the burst
+   * - 1
+     - ``short_guard``
+     - The guard was shorter than the minimum; no search was made
+   * - 2
+     - ``invalid_entry``
+     - The schedule entry or the link record was not valid; no search was made
+
+With either skip flag set, the peak and sum words are zero. The peak index is the
+position of the largest metric in the inverse transform's natural-order output. An
+index below 1,024 is a delay of that many samples of the preamble behind the start
+of the capture window; an index ``m`` of 1,024 or more is an advance of ``2048 - m``
+samples.
+
+The time tag gives the tracking channel's phases latched exactly two core cycles after
+the cycle in which ``epoch_strobe`` is sampled high. The epoch count is the number of
+strobes since the core reset, modulo 65,536, counting the one that made the tag, so
+the first tag carries 1. Tracking valid is high when the channel is tracking the
+burst of the slot named in the header and its lock indicator is set. Without it the
+phases are whatever the stopped channel holds.
+
+``READ_DATA`` returns zeros in its data words when the entry is not valid, and for a
+register address that is not defined.
+
+Outbound order
+~~~~~~~~~~~~~~
+
+Packets are never interleaved. When more than one packet is waiting at a packet
+boundary, a time tag goes first, then a search result, then read data. Packets of one
+kind leave in the order in which they were made. The time-tag queue holds four tags;
+a tag that finds it full is dropped, and the epoch count of the next tag shows the
+gap. The search result and read data queues stall the sequencer and the parser when
+full, so no result or reply is ever lost.
+
+Configuration registers
+-----------------------
+
+The configuration registers are triplicated and voted. Their reset value is zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x00
+     - ``CONTROL``
+     - read, write
+     - 0: ``run``; 15:8: ``last_slot``
+   * - 0x01
+     - ``DETECT``
+     - read, write
+     - 7:0: ``threshold``
+   * - 0x02
+     - ``LOOP``
+     - read, write
+     - 3:0: ``carrier_shift``; 7:4: ``integrator_shift``; 11:8: ``code_shift``; 15:12: ``lock_threshold``
+   * - 0x03
+     - ``STATUS``
+     - read
+     - 7:0: ``slot``; 8: ``running``; 23:16: ``packet_errors``; 31:24: ``dropped_tags``
+
+``run`` set to one starts the schedule at slot 0 when the sequencer is idle. The
+schedule runs slot 0 to ``last_slot`` and starts again at slot 0. Clearing ``run``
+stops the sequencer at the end of the current slot. A write of ``last_slot`` while
+running takes effect at the next slot boundary. ``STATUS`` counters saturate at 255
+and are cleared by the core reset. A write to ``STATUS`` or to an undefined address
+is accepted and has no effect.
+
+A search is detected when ``peak_metric * 32768 >= threshold * metric_sum``, that is,
+when the peak is at least ``threshold / 16`` times the mean metric.
+
+Tables
+------
+
+Schedule entry
+~~~~~~~~~~~~~~
+
+One 32-bit word for each of the 256 slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 5:0
+     - ``link``
+     - Link whose record and code the slot uses
+   * - 23:8
+     - ``guard``
+     - Guard length in core cycles
+   * - 31:24
+     - ``burst``
+     - Burst length in units of 1,024 samples
+
+Link record
+~~~~~~~~~~~
+
+Four 64-bit words for each of the 64 links. Bits not named are stored as written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+     - Meaning
+   * - 0
+     - 15:0
+     - ``capture_offset``
+     - Predicted range, as samples from the start of the burst to the start of the capture window
+   * - 0
+     - 25:16
+     - ``code_state``
+     - Start state of the second code register (stage 1 in bit 16)
+   * - 1
+     - 31:0
+     - ``doppler``
+     - Carrier step, signed, in cycles per core cycle times 2^32
+   * - 2
+     - 31:0
+     - ``doppler_rate``
+     - Change of the carrier step, signed, in units of 2^-16 of the step per core cycle
+   * - 3
+     - 31:0
+     - ``carrier_integrator``
+     - Carried-over carrier loop integrator
+   * - 3
+     - 63:32
+     - ``code_correction``
+     - Carried-over code loop correction
+
+Valid bits
+~~~~~~~~~~
+
+Every schedule entry and link record has a valid bit. The core reset clears all of
+them, because a reset can cut a record write in half and the SRAMs are not cleared.
+A complete ``SCHEDULE_WRITE`` or ``LINK_WRITE`` sets the entry's bit. The sequencer
+skips a slot whose entry or record is not valid and reports it with the
+``invalid_entry`` flag. A slot whose schedule entry is not valid ends at once, after
+its report; one whose link record is not valid keeps its guard and burst time.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A link load and the sequencer's record read, same link
+     - Each holds the table for a whole record. The sequencer sees the record either wholly before or wholly after the load; which one depends on the arrival order and is free
+   * - A link load and the slot's write-back, same link
+     - The load wins. A load of the slot's link that is written between the grant that reads the record and the grant that writes it back cancels the write-back, so the processor's update is never overwritten. This holds at both ends of the window
+   * - A link load of another link during a slot
+     - Both take effect; the slot keeps the record it read
+   * - A schedule write to the running slot's entry
+     - The slot keeps the entry it read; the new one is used when that slot next comes round
+   * - A read request and a write to the same entry
+     - They are served in arrival order
+   * - A time tag and a search result ready in the same cycle
+     - The time tag is sent first
+   * - An epoch strobe during a search, a guard or in idle
+     - A tag is made with tracking valid low
+   * - An epoch strobe in the cycle after a core reset ends, or during it
+     - During the reset no tag is made and the count is cleared; the first strobe after it is tagged with count 1
+   * - A sample during a core reset
+     - Ignored
+   * - ``CONFIG_WRITE`` to ``CONTROL`` while a slot runs
+     - ``run`` is read at the slot boundary; the rest as above
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in
+its own domain. Both clocks are expected to run during a reset.
+
+A core reset alone clears the sequencer, the configuration registers, the valid bits,
+the search and tracking state and the time-tag count. It leaves the frame pipeline
+running, so ``frame_out`` keeps following ``frame_in``. The core half of each FIFO
+stops, and the words in both FIFOs are discarded. ``link_in_ready`` falls within
+three fabric cycles of the reset and stays low until the core has left reset and
+the inbound FIFO is empty again. ``link_out_valid`` falls at once and stays low until
+a new packet is sent. An outbound packet that was being sent is cut; the receiver
+must discard words up to the next first word.
+
+A fabric reset alone clears the fabric half of both FIFOs. ``link_in_ready`` and
+``link_out_valid`` are low during it. The core sees the reset through a synchronizer:
+the parser drops the packet it had open, the outbound arbiter drops the packet it was
+sending, and both FIFOs are emptied. Configuration, tables and the running slot are
+kept, and packets made while the fabric is in reset wait in the core's queues.
+
+After either reset, the parser discards inbound words up to the next word with
+``link_in_first`` high. A word that is offered in the first cycle after a reset ends
+is taken if ``link_in_ready`` is high in that cycle, and is treated like any other.
+
+The FIFO pointers are never cleared asynchronously by the other domain's reset. The
+half that is in reset stops, and the running half empties the FIFO by moving its own
+pointer to the other's; both pointers are cleared only while both domains are in
+reset. A word is therefore never changed under a reader that is not in reset.
+
+Test mode
+---------
+
+With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins act
+directly, and every SRAM enable is held low, so shifting never writes a table or a
+bank. With ``scan_en`` high every clock gate is open. Eight scan chains run from
+``scan_in[k]`` to ``scan_out[k]``; chain 7 holds the flip-flops clocked by
+``clk_fabric`` and chains 0 to 6 those clocked by ``clk_core``.

@@ -1,0 +1,405 @@
+Crosslink receive ranging modem
+===============================
+
+The modem acquires each receive burst of a crosslink by correlating its 1,023-chip
+preamble against the link's code in the frequency domain, then tracks the rest of the
+burst with one channel and tags code and carrier phase on each epoch strobe. A slot
+sequencer runs a stored schedule of up to 256 slots over 64 links and exchanges
+packets with the payload processor. The transmit path's 137-bit frame bus passes
+through the block in two register stages.
+
+The block is one flat partition, ``ranging_modem``, on IHP SG13G2, signed off at
+133 MHz (``clk_core``, 7.52 ns) with about 32,000 standard cells and eight SRAMs. The
+packet links run on ``clk_fabric`` at 50 MHz, asynchronous to the core. The ports,
+packets and registers are given in the interface note (Ranging modem interface).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_loader``
+     - ``sample_loader``
+     - Removes the predicted Doppler, widens the samples to 12 bits and writes the capture window into the transform banks; in the guard it writes the next link's code
+   * - ``u_transform``
+     - ``transform_engine``
+     - Bank addressing, both permutation networks, the radix-4 lane, twiddle tables and pass control
+   * - ``u_peak``
+     - ``peak_search``
+     - Metric, peak and metric sum of the inverse transform's output
+   * - ``u_track``
+     - ``tracking_channel``
+     - Carrier and code NCOs, early, prompt and late correlators, carrier and code loops
+   * - ``u_tagger``
+     - ``time_tagger``
+     - Latches the tracking phases on each epoch strobe and queues time tags
+   * - ``u_sequencer``
+     - ``slot_sequencer``
+     - Slot state machine, table access, packet parser, outbound arbiter, configuration registers
+   * - ``u_link``
+     - ``link_crossing``
+     - Two asynchronous FIFOs between the fabric links and the core
+   * - ``u_frame``
+     - ``frame_pipeline``
+     - Two register stages of the frame bus, without reset
+
+``code_generator`` is instantiated in ``u_loader`` (four chips a step) and in
+``u_track`` (one chip a step). SRAMs, clock gates and synchronizers stand behind
+wrapper modules.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Contents
+   * - ``u_tbank0`` to ``u_tbank3``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 2,048 points of 12-bit I/Q, two points a word
+   * - ``u_sbank0``, ``u_sbank1``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Code spectrum, 2,048 points of 8-bit I/Q, four points a word
+   * - ``u_schedule``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - Slot schedule, one word a slot
+   * - ``u_links``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Link table, four words a link at addresses ``4 * link + word``
+
+Every SRAM read is registered in a flop placed at the macro's pins, so a read
+returns its data two cycles after the address is presented. A_BIST_EN is tied low,
+A_DLY high and the bit masks high. In test mode the memory enables are held low.
+
+Transform banks
+~~~~~~~~~~~~~~~
+
+A point index ``n`` has 11 bits, read as five radix-4 digits ``d0 = n[10:9]``,
+``d1 = n[8:7]``, ``d2 = n[6:5]``, ``d3 = n[4:3]``, ``d4 = n[2:1]`` and the bit
+``n[0]``. Point ``n`` lives in bank ``(d0 + d1 + d2 + d3 + d4) mod 4`` at word address
+``n[10:3]``. The word also holds point ``n ^ 1``: bits 11:0 hold I and bits 23:12 Q
+of the point with ``n[0] = 0``, and bits 35:24 and 47:36 those of ``n[0] = 1``.
+
+Any set of points that differ only in one digit lies in four different banks, and the
+eight points with one word address lie in four different banks, so every pass reads
+one word from every bank in each beat.
+
+Spectrum banks
+~~~~~~~~~~~~~~
+
+Point ``n`` of the code spectrum lives at word address ``n[10:3]``, in ``u_sbank0``
+when ``n[2] = 0`` and ``u_sbank1`` otherwise. Within the word, point ``n[1:0] = k``
+has I in bits ``16k+7 : 16k`` and Q in bits ``16k+15 : 16k+8``.
+
+Arithmetic
+----------
+
+All of it is bit-exact to the reference model (``model/``). Rounding is always half
+up, computed as ``(v + 2^(s-1)) >> s`` with an arithmetic shift, and every result is
+saturated to its width.
+
+Doppler removal and widening
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The carrier phase ``phi`` is 32 bits. The phasor table holds, for ``m`` in 0 to 255,
+
+- ``pc[m] = clamp(floor(128 cos(2 pi m / 256) + 0.5), -127, 127)``
+- ``ps[m] = clamp(floor(-128 sin(2 pi m / 256) + 0.5), -127, 127)``
+
+A sample ``s = sI + j sQ`` is mixed with the phasor at ``m = phi[31:24]``:
+``vI = sI pc - sQ ps`` and ``vQ = sI ps + sQ pc``. The widened sample is
+``sat12((v + 4) >> 3)``, which puts the 8-bit input at the top of the 12-bit range
+(scale 16) after the phasor's scale of 128.
+
+The loader's NCO starts with ``phi = 0`` and ``step48 = doppler << 16`` in the cycle
+of the first sample of the capture window. In every core cycle after that,
+``phi += step48[47:16]`` and ``step48 += sign_extend(doppler_rate)``. Each sample is
+mixed with the ``phi`` of its own cycle.
+
+Code
+~~~~
+
+The code is a 1,023-chip Gold code from two 10-stage registers. G1 has the feedback
+``g1[3] ^ g1[10]`` and starts at all ones; G2 has ``g2[2] ^ g2[3] ^ g2[6] ^ g2[8] ^
+g2[9] ^ g2[10]`` and starts at the link's ``code_state`` (stage 1 in the lowest bit).
+Each step shifts the feedback into stage 1, and the chip is ``g1[10] ^ g2[10]`` before
+the shift. Chip 0 is taken as ``+CODE_LEVEL`` and chip 1 as ``-CODE_LEVEL``, with
+``CODE_LEVEL = 1024``, and the imaginary part zero. The code load writes each chip as
+two equal samples, points 0 to 2,045, and zeros at points 2,046 and 2,047.
+
+Twiddles
+~~~~~~~~
+
+``W_k = exp(-2 pi j k / 2048)`` is held as 8-bit integers at scale 128:
+
+- ``wr[k] = clamp(floor(128 cos(2 pi k / 2048) + 0.5), -127, 127)``
+- ``wi[k] = clamp(floor(-128 sin(2 pi k / 2048) + 0.5), -127, 127)``
+
+A twiddle of one (``k = 0``) is bypassed: the value is multiplied by exactly 128
+instead of by 127. Every product keeps the scale of 128 until the pass's rounding.
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+Decimation in frequency in place: five radix-4 passes on the digits ``d0`` to ``d4``
+in that order, then one radix-2 pass on ``n[0]``. Natural order in, and the output
+position with digits ``(d0, d1, d2, d3, d4, b)`` holds frequency
+``k = d0 + 4 d1 + 16 d2 + 64 d3 + 256 d4 + 1024 b``.
+
+In radix-4 pass ``p`` (0 to 4) the quarter span is ``Q = 2^(9-2p)``. A butterfly takes
+the four points ``n_q = base + q Q`` (``q`` = 0 to 3), where ``base`` has digit ``p``
+zero, and ``j = n mod Q`` is the same for all four. With exact integer sums
+
+- ``y0 = x0 + x1 + x2 + x3``
+- ``y1 = x0 - j x1 - x2 + j x3``
+- ``y2 = x0 - x1 + x2 - x3``
+- ``y3 = x0 + j x1 - x2 - j x3``
+
+(``j`` here the imaginary unit), the result written to ``n_q`` is
+``sat12((y_q W_k + 256) >> 9)`` with ``k = (q j 4^p) mod 2048``, taken separately for
+the real and imaginary parts. That is a scaling of 1/4.
+
+The radix-2 pass writes ``sat12((x0 + x1 + 1) >> 1)`` to ``n`` and
+``sat12((x0 - x1 + 1) >> 1)`` to ``n ^ 1``, for every even ``n``.
+
+Code spectrum
+~~~~~~~~~~~~~
+
+The forward transform of the code writes its radix-2 pass into the spectrum banks
+instead of the transform banks, each part saturated to 8 bits:
+``c = clamp(r, -128, 127)``. This keeps the low eight bits of the 12-bit result,
+because the code's spectrum is about 45 LSB rms and would round to nothing in the top
+eight.
+
+Multiply and inverse transform
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The inverse is decimation in time with conjugate twiddles, digit-reversed in and
+natural order out: the radix-2 pass on ``n[0]`` first, then radix-4 passes on ``d4``,
+``d3``, ``d2``, ``d1`` and ``d0``.
+
+The code-spectrum multiply is folded into the radix-2 pass, whose twiddles are all
+one. For each even ``n``, with ``X`` from the transform banks and ``C`` from the
+spectrum banks, ``z = X conj(C)`` exactly, then ``n`` gets ``sat12((z0 + z1 + 4) >> 3)``
+and ``n ^ 1`` gets ``sat12((z0 - z1 + 4) >> 3)``. The shift of 3 is the pass's 1/2 and
+a product scaling of 1/4. A preamble at a quarter of full scale then gives a peak of
+about 128, and one at a sixteenth still about 32 (the weak-signal case of the design
+review).
+
+In inverse radix-4 pass ``p``, the four inputs of a butterfly are first twiddled,
+``t_q = x_q conj(W_k)`` with the same ``k = (q j 4^p) mod 2048`` (or ``128 x_q`` when
+``k = 0``), and then
+
+- ``y0 = t0 + t1 + t2 + t3``
+- ``y1 = t0 + j t1 - t2 - j t3``
+- ``y2 = t0 - t1 + t2 - t3``
+- ``y3 = t0 - j t1 - t2 + j t3``
+
+and ``n_q`` gets ``sat12((y_q + 256) >> 9)``.
+
+Peak search
+~~~~~~~~~~~
+
+The last inverse pass's write data is the correlation. For each point the metric is
+``|I| + |Q|`` (13 bits). The peak is the largest metric, and of equal metrics the one
+with the lowest index. The index is formed from the write address and the lane
+position and compared explicitly, because the outputs do not arrive in index order.
+The metric sum is the sum of all 2,048 metrics (24 bits).
+
+Transform schedule
+------------------
+
+The engine works in beats. In radix-4 and radix-2 passes a beat reads one word from
+each of the four banks in one cycle and writes the four result words back, in place,
+exactly ``L = 11`` cycles later, counted from the cycle in which the read address is
+presented to the cycle in which the write is presented; the registered reads lie
+inside these 11 cycles. A single-port bank must never be read and written in one
+cycle, so ``L mod B`` must not be zero for any beat length ``B`` in use (2, 3 and 4);
+11 suits all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Beat with three multipliers
+     - With two
+   * - Radix-4 (6 twiddle products a beat)
+     - 2 cycles
+     - 3 cycles
+   * - Forward radix-2 (no products)
+     - 2 cycles
+     - 2 cycles
+   * - Multiply and inverse radix-2 (8 products a beat)
+     - 3 cycles
+     - 4 cycles
+
+Beat ``i`` of a radix-4 pass ``p`` takes the eight-bit count ``i`` as the four digits
+other than ``d_p``, in order of significance, with ``n[0]`` free: the beat covers the
+two butterflies ``n[0] = 0`` and ``n[0] = 1``. Beat ``i`` of a radix-2 pass reads word
+address ``i`` in every bank. The multiply pass staggers its reads, banks 0 and 1 in the
+first cycle of the beat, bank 2 in the second and bank 3 in the third (with two
+multipliers, one bank a cycle), and writes each word 11 cycles after its read. It
+reads both spectrum words of the address in the beat's first cycle.
+
+A pass starts reading in the cycle after the previous pass's last write. The first
+pass of a search starts 10 cycles after the loader's last write; the peak search
+reports 10 cycles after the last write of the last pass.
+
+Search cycle budget
+~~~~~~~~~~~~~~~~~~~
+
+Counted from the cycle that takes the last preamble sample to the first word of the
+``SEARCH_RESULT`` on ``link_out``, with three multipliers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Loader drain and zero word
+     - 10
+   * - Forward transform, 6 passes of 512 + 10
+     - 3,132
+   * - Multiply and inverse radix-2 pass, 768 + 10
+     - 778
+   * - Inverse radix-4 passes, 5 of 512 + 10
+     - 2,610
+   * - Peak search drain, result to the outbound queue
+     - 10
+   * - Outbound FIFO and crossing to ``link_out``
+     - 20
+   * - Total, against the specification's 7,200
+     - 6,560
+
+With two multipliers the radix-4 passes take 768 + 10 cycles and the multiply pass
+1,024 + 10, about 9,400 cycles in all, against 11,000.
+
+The code spectrum of the next slot takes the 256-cycle code load and six passes,
+3,388 cycles with three multipliers and 4,668 with two. The guard minimum
+``GUARD_MIN`` is therefore 3,500 cycles with three multipliers and 4,800 with two.
+
+Slots
+-----
+
+A slot is a guard followed by a burst.
+
+1. At the slot start the sequencer reads the schedule entry, then the link record
+   under one grant, and starts the guard timer of ``guard`` core cycles.
+2. If the entry or the record is not valid, or ``guard < GUARD_MIN``, the slot is
+   reported at once and makes no search. Otherwise the loader writes the link's code
+   into the transform banks and the engine transforms it into the spectrum banks.
+3. The burst starts when the guard timer ends and lasts ``burst * 1024`` samples. The
+   capture window starts at burst sample ``capture_offset`` and takes 2,046 samples.
+4. After the last captured sample the loader writes the zero word and the engine runs
+   the search. The sequencer sends the ``SEARCH_RESULT``.
+5. If the search detected the preamble, the tracking channel aligns to the code
+   (see Tracking) and tracks to the end of the burst.
+6. At the end of the burst, or at the end of the search if that is later, the
+   sequencer writes the record back with the final loop state in word 3, unless a load
+   of that link cancelled it. Then the next slot starts, or the sequencer stops if
+   ``run`` is low.
+
+A slot whose channel did not track writes nothing back.
+
+Tracking
+--------
+
+The tracking channel has a carrier NCO (32-bit phase and a 16-bit cycle count) and a
+code NCO (10-bit chip count, 0 to 1,022, and a 32-bit fraction). Both advance in every
+core cycle while the channel tracks and hold otherwise.
+
+Alignment
+~~~~~~~~~
+
+The channel aligns without stepping its code generator to an arbitrary chip. After a
+detected search, with the signed lag ``l`` (the peak index, less 2,048 when it is
+1,024 or more), it waits for the first sample whose count ``s`` from the first sample
+of the capture window satisfies ``(s - l) mod 2046 = 0``. That sample is chip 0 of the
+code: the channel starts there with chip count 0, fraction 0, the code generator at
+its start state, the carrier phase and cycle count at zero, and the carrier integrator
+and code correction from word 3 of the record. The wait is at most one code period.
+
+Correlators
+~~~~~~~~~~~
+
+Each sample is mixed with the carrier NCO's phase as in the loader and multiplied by
+the early, prompt and late chips (``+1`` for chip 0, ``-1`` for chip 1): prompt is the
+chip of the code phase, early half a chip ahead and late half a chip behind. In the
+first chip after alignment the late chip is taken equal to the prompt chip. Six
+24-bit accumulators (``IE``, ``QE``, ``IP``, ``QP``, ``IL``, ``QL``) saturate.
+
+Loops
+~~~~~
+
+When the prompt chip count wraps from 1,022 to 0 the accumulators are dumped (the
+sample of the wrap starts the next period) and the loops update, with the shifts of
+the ``LOOP`` register, less one each for the carrier while not locked:
+
+- ``e_carrier = IP >= 0 ? QP : -QP``
+- ``carrier_integrator += e_carrier >>> integrator_shift``
+- ``carrier_step = doppler + carrier_integrator + (e_carrier >>> carrier_shift)``
+- ``e_code = (|IE| + |QE|) - (|IL| + |QL|)``
+- ``code_correction += e_code >>> code_shift``
+- ``code_step = CODE_STEP + (carrier_step >>> 11) + code_correction``
+
+``CODE_STEP = 330357259`` is 10.23 MHz in chips per core cycle times 2^32. The shift of
+11 scales carrier Doppler to code Doppler for the crosslink carrier. The lock counter
+counts up to 15 when ``|IP| > 2 |QP|`` and down to 0 otherwise; the channel is locked
+while it is at least ``lock_threshold``.
+
+Triplication
+------------
+
+Configuration registers, the sequencer's state (state machine, slot index, timers,
+parser control), and the tracking loops' state (integrators, NCO step words, loop mode
+and lock counter) are triplicated. Each copy, with its own voter, next-state and write
+decode logic and flops, is one instance of a copy module named with the suffix
+``_tmr_a``, ``_tmr_b`` or ``_tmr_c``, whose hierarchy synthesis keeps with every register.
+Untriplicated inputs enter at the copy's ports; untriplicated logic reads the copy-A
+voter. Each copy has its own reset synchronizer output, and triplicated flops are on
+ungated clocks.
+
+The parser's control state (state, packet type, address and word count) is in the
+copies too, and each configuration copy is written by its own copy's decode, so one
+upset in the parser cannot write the same false value into all three. Data words stay
+single.
+
+Placement follows the interleaved regions of the reference paper on radiation-tolerant
+physical implementation (Optimal Physical Implementation of Radiation Tolerant
+High-Speed Digital ICs in Deep-Submicron Technologies, section 2.2). Inside each zone
+with triplicated logic the rows repeat as two rows for copy A, three free, two for B,
+three free, two for C, three free (15 rows, 56.7 um). Bands of different copies are
+at least three rows (11.34 um) apart, above the 10 um that the specification asks
+between copies.
+
+Clocks, resets and scan
+-----------------------
+
+``clk_core`` clocks everything but the fabric halves of the two FIFOs. Every crossing
+is a Gray pointer or a two-stage synchronizer behind the ``sync_cell`` wrapper. Clock
+gates are sg13g2_slgcp_1 behind ``clock_gate``, with the test enable on ``scan_en``,
+one for each of ``u_loader``, ``u_transform``, ``u_peak`` and ``u_track``. Reset
+behaviour is given in the interface note.
+
+Scan is full, in eight chains: chain 7 holds the fabric flops and chains 0 to 6 the
+core's. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is sized for 48% utilization, standard cells and macros over the core.
+The eight SRAMs cover 612,000 um2. From top to bottom: the spectrum banks, channel X1
+(their registers), ``u_tbank0`` and ``u_tbank1`` with pins down, channel X2 (lane,
+permutation networks, twiddle tables, bank registers, peak search),
+``u_tbank2`` and ``u_tbank3`` with pins up, channel X3 (sequencer and configuration),
+and ``u_links`` and ``u_schedule`` with pins up along the bottom edge. The loader,
+tracking channel and tagger sit west of the bank cluster beside the sample pins; the
+frame bus has its own corridor along the east edge; ``u_link`` sits at the east edge
+beside the link pins. Signals use Metal1 to Metal5, the grid Metal1, Metal5 and
+TopMetal1.
