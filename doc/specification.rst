@@ -174,8 +174,8 @@ Code spectrum
 The forward transform of the code writes its radix-2 pass into the spectrum banks
 instead of the transform banks, each part saturated to 8 bits:
 ``c = clamp(r, -128, 127)``. This keeps the low eight bits of the 12-bit result,
-because the code's spectrum is about 45 LSB rms and would round to nothing in the top
-eight.
+because the code's spectrum is about 23 LSB rms and would round to almost nothing in
+the top eight.
 
 Multiply and inverse transform
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,8 +189,8 @@ one. For each even ``n``, with ``X`` from the transform banks and ``C`` from the
 spectrum banks, ``z = X conj(C)`` exactly, then ``n`` gets ``sat12((z0 + z1 + 4) >> 3)``
 and ``n ^ 1`` gets ``sat12((z0 - z1 + 4) >> 3)``. The shift of 3 is the pass's 1/2 and
 a product scaling of 1/4. A preamble at a quarter of full scale then gives a peak of
-about 128, and one at a sixteenth still about 32 (the weak-signal case of the design
-review).
+about 64 in each part, and one at a sixteenth still about 16 (the weak-signal case of
+the design review).
 
 In inverse radix-4 pass ``p``, the four inputs of a butterfly are first twiddled,
 ``t_q = x_q conj(W_k)`` with the same ``k = (q j 4^p) mod 2048`` (or ``128 x_q`` when
@@ -247,9 +247,12 @@ first cycle of the beat, bank 2 in the second and bank 3 in the third (with two
 multipliers, one bank a cycle), and writes each word 11 cycles after its read. It
 reads both spectrum words of the address in the beat's first cycle.
 
-A pass starts reading in the cycle after the previous pass's last write. The first
-pass of a search starts 10 cycles after the loader's last write; the peak search
-reports 10 cycles after the last write of the last pass.
+A pass starts reading in the cycle after the previous pass's last write, so a pass of
+256 beats of ``B`` cycles takes ``256 B + 11 - B`` cycles (522 for two-cycle beats),
+and the multiply pass ``256 B + 11`` with its stagger. The first pass of a search
+starts reading within 10 cycles of the cycle that takes the last captured sample,
+the loader's zero word included; the peak search reports within 10 cycles of the last
+write of the last pass.
 
 Search cycle budget
 ~~~~~~~~~~~~~~~~~~~
@@ -266,10 +269,10 @@ Counted from the cycle that takes the last preamble sample to the first word of 
      - 10
    * - Forward transform, 6 passes of 512 + 10
      - 3,132
-   * - Multiply and inverse radix-2 pass, 768 + 10
-     - 778
-   * - Inverse radix-4 passes, 5 of 512 + 10
-     - 2,610
+   * - Multiply and inverse radix-2 pass, 768 + 11
+     - 779
+   * - Inverse radix-4 passes, 4 of 512 + 10 and the last to its final write
+     - 2,609
    * - Peak search drain, result to the outbound queue
      - 10
    * - Outbound FIFO and crossing to ``link_out``
@@ -277,11 +280,12 @@ Counted from the cycle that takes the last preamble sample to the first word of 
    * - Total, against the specification's 7,200
      - 6,560
 
-With two multipliers the radix-4 passes take 768 + 10 cycles and the multiply pass
-1,024 + 10, about 9,400 cycles in all, against 11,000.
+With two multipliers the radix-4 passes take 768 + 9 cycles and the multiply pass
+1,024 + 11, 9,366 cycles in all, against 11,000. The model's schedule check
+(``model/check_schedule.py``) gives these counts.
 
 The code spectrum of the next slot takes the 256-cycle code load and six passes,
-3,388 cycles with three multipliers and 4,668 with two. The guard minimum
+3,388 cycles with three multipliers and 4,663 with two. The guard minimum
 ``GUARD_MIN`` is therefore 3,500 cycles with three multipliers and 4,800 with two.
 
 Slots
@@ -296,6 +300,9 @@ A slot is a guard followed by a burst.
    into the transform banks and the engine transforms it into the spectrum banks.
 3. The burst starts when the guard timer ends and lasts ``burst * 1024`` samples. The
    capture window starts at burst sample ``capture_offset`` and takes 2,046 samples.
+   The predicted range must place the preamble within 1,000 samples of the window's
+   start: nearer to a whole code period the window holds the code's wrap, whose second
+   peak can win by one chip.
 4. After the last captured sample the loader writes the zero word and the engine runs
    the search. The sequencer sends the ``SEARCH_RESULT``.
 5. If the search detected the preamble, the tracking channel aligns to the code
