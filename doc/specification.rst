@@ -352,9 +352,17 @@ the ``LOOP`` register, less one each for the carrier while not locked:
 - ``carrier_integrator += e_carrier >>> integrator_shift``
 - ``carrier_step = doppler + carrier_integrator + (e_carrier >>> carrier_shift)``
 - ``e_code = (|IE| + |QE|) - (|IL| + |QL|)``
-- ``code_correction += e_code >>> code_shift``
-- ``code_step = CODE_STEP + (carrier_step >>> 11) + code_correction``
+- ``code_correction += e_code >>> (code_shift + 4)``
+- ``code_step = CODE_STEP + (carrier_step >>> 11) + code_correction + (e_code >>> code_shift)``
 
+The code loop has a proportional path beside its integrator, because an integrator
+alone on the code rate makes a loop that swings by half a chip instead of settling.
+The discriminator is not normalized, so the loop gain follows the signal amplitude:
+``code_shift`` near ``log2(A) - 3`` for a widened amplitude ``A`` settles within about
+0.08 chip in seven code periods (6 at a quarter of full scale). With two samples a chip
+the early-minus-late output is blind over a band about 0.4 chip wide, so a residual of
+about 0.05 chip remains. The proportional term is zero until the first dump and is not
+carried over in word 3.
 ``CODE_STEP = 330357259`` is 10.23 MHz in chips per core cycle times 2^32. The shift of
 11 scales carrier Doppler to code Doppler for the crosslink carrier. The lock counter
 counts up to 15 when ``|IP| > 2 |QP|`` and down to 0 otherwise; the channel is locked

@@ -59,8 +59,8 @@ def loop_update(state, dump, doppler, shifts):
     carrier_step = wrap32(to_signed(doppler, 32) + integrator + (e_carrier >> carrier_shift))
 
     e_code = (abs(ie) + abs(qe)) - (abs(il) + abs(ql))
-    correction = wrap32(state.code_correction + (e_code >> shifts.code))
-    code_step = wrap32(CODE_STEP + (carrier_step >> AIDING_SHIFT) + correction)
+    correction = wrap32(state.code_correction + (e_code >> (shifts.code + 4)))
+    code_step = wrap32(CODE_STEP + (carrier_step >> AIDING_SHIFT) + correction + (e_code >> shifts.code))
 
     if abs(ip) > 2 * abs(qp):
         lock_count = min(state.lock_count + 1, 15)
