@@ -1,0 +1,59 @@
+export FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# DESIGN
+export DESIGN_NAME = ranging_modem
+export DESIGN_NICKNAME = ranging_modem
+export PLATFORM = ihp-sg13g2
+export WORK_HOME = $(FLOW_BUILD)
+export VERILOG_FILES = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/1_2_yosys.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# LIBRARIES
+# The SRAM views come from the kit, which has all three macros; the macros' Liberty
+# files go last so that the standard cells set the units.
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_sighold
+
+# FLOORPLAN
+include $(FLOW_BUILD)/plan/plan.mk
+export FLOORPLAN_PLAN = $(FLOW_BUILD)/plan/plan.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/tmr_regions.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/check_floorplan.tcl
+
+# PLACEMENT
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+# Placement and repair add buffers on the copies' nets, so the regions are drawn again
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tmr_regions.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_placed.tcl
+
+# CLOCK TREE AND REPAIR
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 100
+
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS ?= 0

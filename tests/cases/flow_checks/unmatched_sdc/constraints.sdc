@@ -1,0 +1,5 @@
+create_clock -name clk -period 10 [get_ports clk]
+create_clock -name other_clk -period 10 [get_ports other_clk]
+set_input_delay -clock clk 1.0 [get_ports {d rst_n}]
+set_output_delay -clock other_clk 1.0 [get_ports q]
+set_false_path -from [get_ports test_mode]
