@@ -1,5 +1,3 @@
-# Checks that stop the flow: macro legality, supply connections, timing coverage.
-
 proc check_macros {{report ""}} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]

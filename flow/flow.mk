@@ -1,5 +1,3 @@
-# Synthesis, floorplan and placement of the modem. Needs tools/flow.mk.
-
 FLOW_BUILD ?= build/flow
 SYNTH_BUILD ?= build/synth
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
