@@ -184,6 +184,12 @@ The parser handles a malformed stream as follows, and counts each case in
   packet, which is dropped without any effect, and starts a new packet;
 - a word with ``first`` low while no packet is open is dropped.
 
+Every stray word counts as an error, including the payload words after a header of
+unknown type; a header of unknown type that also cuts an open packet counts twice.
+Words discarded after a reset, and a packet dropped because of a fabric reset, are
+not counted. A packet that is complete but still waits for a table or the reply
+buffer is carried out even if a fabric reset comes.
+
 A write takes effect only when its last word has arrived. A ``LINK_WRITE`` is
 buffered in full and then written to the link table as a whole record under one
 grant, so the sequencer never sees part of a load.
@@ -243,12 +249,14 @@ burst of the slot named in the header and its lock indicator is set. Without it 
 phases are whatever the stopped channel holds.
 
 ``READ_DATA`` returns zeros in its data words when the entry is not valid, and for a
-register address that is not defined.
+register address that is not defined. For a register, entry valid is one for the
+addresses 0x00 to 0x03 and zero otherwise.
 
 Outbound order
 ~~~~~~~~~~~~~~
 
-Packets are never interleaved. When more than one packet is waiting at a packet
+Each FIFO holds eight words. The search result and read data queues hold one
+packet each. Packets are never interleaved. When more than one packet is waiting at a packet
 boundary, a time tag goes first, then a search result, then read data. Packets of one
 kind leave in the order in which they were made. The time-tag queue holds four tags;
 a tag that finds it full is dropped, and the epoch count of the next tag shows the
@@ -292,7 +300,8 @@ and are cleared by the core reset. A write to ``STATUS`` or to an undefined addr
 is accepted and has no effect.
 
 A search is detected when ``peak_metric * 32768 >= threshold * metric_sum``, that is,
-when the peak is at least ``threshold / 16`` times the mean metric.
+when the peak is at least ``threshold / 16`` times the mean metric. A threshold of
+zero, the reset value, detects every search.
 
 Tables
 ------
@@ -412,7 +421,8 @@ must discard words up to the next first word.
 A fabric reset alone clears the fabric half of both FIFOs. ``link_in_ready`` and
 ``link_out_valid`` are low during it. The core sees the reset through a synchronizer:
 the parser drops the packet it had open, the outbound arbiter drops the packet it was
-sending, and both FIFOs are emptied. Configuration, tables and the running slot are
+sending if any of its words had entered the FIFO (a packet not yet started stays
+queued), and both FIFOs are emptied. Configuration, tables and the running slot are
 kept, and packets made while the fabric is in reset wait in the core's queues.
 
 After either reset, the parser discards inbound words up to the next word with

@@ -314,6 +314,22 @@ A slot is a guard followed by a burst.
 
 A slot whose channel did not track writes nothing back.
 
+The slot's timing in detail:
+
+- The guard starts in the cycle after the last record word arrives and lasts
+  exactly ``guard`` cycles. Burst sample 0 is the first sample after it.
+- Capture starts at the first sample whose burst index is at least
+  ``capture_offset`` once the code spectrum is ready, so a late spectrum cannot hang
+  the slot. A window that does not fit in the burst still completes with its search.
+- Tracking is armed only if the burst has not ended when the detection is known. The
+  write-back writes word 3 alone, under one grant; words 0 to 2 are left as loaded.
+- A slot whose schedule entry is not valid reads no record and reports link 0. A short
+  guard with a record that is not valid sets both skip flags.
+- The slot index returns to 0 after ``last_slot``. ``STATUS.slot`` holds the slot that
+  runs, or in idle the last one that ran.
+- The sequencer has priority over the parser for the link table. A load holds the
+  table for four cycles.
+
 Tracking
 --------
 

@@ -229,7 +229,8 @@ def test_loop_update_and_alignment():
 
 def test_slot_decisions():
     assert sequencer.plan_slot(False, True, 9000).keeps_time is False
-    assert sequencer.plan_slot(True, False, 100).flags == packets.FLAG_INVALID_ENTRY
+    assert sequencer.plan_slot(True, False, 100).flags == packets.FLAG_INVALID_ENTRY | packets.FLAG_SHORT_GUARD
+    assert sequencer.plan_slot(True, False, 9000).flags == packets.FLAG_INVALID_ENTRY
     assert sequencer.plan_slot(True, True, 3499).flags == packets.FLAG_SHORT_GUARD
     assert sequencer.plan_slot(True, True, 3500).search
     assert not sequencer.plan_slot(True, True, 4799, multipliers=2).search

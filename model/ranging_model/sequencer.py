@@ -14,14 +14,15 @@ class SlotPlan:
 
 
 def plan_slot(entry_valid, record_valid, guard, multipliers=3):
-    """Decision at the slot start. An invalid entry or record is reported before the guard check."""
+    """Decision at the slot start. A short guard with an invalid record sets both flags."""
     if not entry_valid:
         return SlotPlan(False, FLAG_INVALID_ENTRY, False)
+    flags = 0
     if not record_valid:
-        return SlotPlan(False, FLAG_INVALID_ENTRY, True)
+        flags |= FLAG_INVALID_ENTRY
     if guard < GUARD_MIN[multipliers]:
-        return SlotPlan(False, FLAG_SHORT_GUARD, True)
-    return SlotPlan(True, 0, True)
+        flags |= FLAG_SHORT_GUARD
+    return SlotPlan(flags == 0, flags, True)
 
 
 def result_flags(plan, peak_metric=0, metric_sum=0, threshold=0):
