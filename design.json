@@ -61,6 +61,7 @@
   "bench": {
     "top": "ranging_modem_tb",
     "files": [
+      "tb/ranging_modem_tb_pkg.sv",
       "tb/ranging_modem_tb.sv"
     ],
     "inc": [],
@@ -69,8 +70,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=epoch",
+      "+test=tables",
+      "+test=slots",
+      "+test=backpressure",
+      "+test=resets",
+      "+test=packets"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/ranging_model/__init__.py",

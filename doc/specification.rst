@@ -371,6 +371,11 @@ the ``LOOP`` register, less one each for the carrier while not locked:
 - ``code_correction += e_code >>> (code_shift + 4)``
 - ``code_step = CODE_STEP + (carrier_step >>> 11) + code_correction + (e_code >>> code_shift)``
 
+The update of a dump takes effect in three steps: the lock count and carrier
+integrator change in the fifth cycle after the wrap cycle, the carrier step and code
+correction in the sixth, and the code step in the seventh. Each NCO advances with
+the step it holds in its own cycle.
+
 The code loop has a proportional path beside its integrator, because an integrator
 alone on the code rate makes a loop that swings by half a chip instead of settling.
 The discriminator is not normalized, so the loop gain follows the signal amplitude:
