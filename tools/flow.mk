@@ -23,11 +23,16 @@ EQUIV_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
 	$(foreach m,RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 
 .PHONY: equiv
-equiv: synth
+# The netlist is the placed one by default, scan chains included; EQUIV_DB names
+# another stage's database.
+EQUIV_DB ?= $(ORFS_RESULTS)/3_place.odb
+
+equiv: place
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/net.v
+	DB=$(EQUIV_DB) OUT=$(EQUIV_DIR)/in/net.v $(PNR_RUN) flow/write_equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
+		|| (tail -20 $(EQUIV_DIR)/netlist.log; exit 1)
 	cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages
-	$(SYNTH) ref --top $(EQUIV_TOP) $(foreach l,$(EQUIV_LIBS),--lib $(l)) \
+	$(SYNTH) ref --top $(EQUIV_TOP) $(foreach l,$(EQUIV_LIBS),--lib $(l)) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 	printf '%s\n' \
 		"input_paths:" \
