@@ -20,6 +20,7 @@ export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 export CORNERS = slow fast
 export DONT_USE_CELLS = sg13g2_IOPad* sg13g2_sighold
 
@@ -41,6 +42,8 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_floorplan.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -49,11 +52,21 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tmr_regions.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_placed.tcl
 
 # CLOCK TREE AND REPAIR
+# The cells' fanout limit of 8 binds the clock tree too
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# Hold into the SRAMs needs the wider margin
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# Repair at global route adds buffers, so the triplication regions are drawn again after it
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 export NUM_CORES = 8
 export SKIP_REPORT_METRICS ?= 0

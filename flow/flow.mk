@@ -22,7 +22,7 @@ define digest
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(1)"; fi
 endef
 
-.PHONY: FORCE synth floorplan place placed-def placed-timing flow-early flow-checks flow-check-cases
+.PHONY: FORCE synth floorplan place cts grt route final picture stage-timing signoff placed-def placed-timing flow-early flow-checks flow-check-cases
 FORCE:
 
 # SYNTHESIS
@@ -62,9 +62,9 @@ $(ORFS_RESULTS)/1_2_yosys.sdc: $(CONSTRAINTS)
 	@printf '%s\n' "# $$(cat $(CONSTRAINTS) | sha256sum | cut -c1-16)" "source $(abspath constraints/func.sdc)" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-FLOORPLAN_SETTINGS = flow/config.mk flow/tracks.tcl flow/routing_layers.tcl flow/scan_swap.tcl flow/macros.tcl \
+FLOORPLAN_SETTINGS = flow/config.mk flow/tracks.tcl flow/routing_layers.tcl flow/scan_swap.tcl flow/macros.tcl flow/frame_regions.tcl \
 	flow/tmr_regions.tcl flow/pdn.tcl flow/checks.tcl flow/check_floorplan.tcl $(FLOW_BUILD)/plan/plan.tcl
-PLACE_SETTINGS = flow/pins.tcl flow/check_placed.tcl flow/tmr_regions.tcl
+PLACE_SETTINGS = flow/pins.tcl flow/scan_stitch.tcl flow/check_placed.tcl flow/tmr_regions.tcl
 
 $(FLOW_BUILD)/floorplan.sha256: FORCE $(FLOW_BUILD)/plan/plan.tcl
 	$(call digest,$@,$(FLOORPLAN_SETTINGS))
@@ -88,8 +88,41 @@ $(FLOW_BUILD)/place.done: $(FLOW_BUILD)/floorplan.done $(FLOW_BUILD)/place.sha25
 	$(ORFS) place
 	touch $@
 
+CTS_SETTINGS = flow/post_cts.tcl flow/tmr_regions.tcl flow/checks.tcl
+ROUTE_SETTINGS = flow/global_route.tcl flow/post_global_route.tcl
+
+$(FLOW_BUILD)/cts.sha256: FORCE
+	$(call digest,$@,$(CTS_SETTINGS))
+
+$(FLOW_BUILD)/route.sha256: FORCE
+	$(call digest,$@,$(ROUTE_SETTINGS))
+
+$(FLOW_BUILD)/cts.done: $(FLOW_BUILD)/place.done $(FLOW_BUILD)/cts.sha256
+	$(ORFS) clean_cts
+	$(ORFS) cts
+	touch $@
+
+# CLOCK TREE, ROUTING AND FINISHING
+# Each stage keeps its database, so a changed setting restarts from its own stage.
+$(FLOW_BUILD)/grt.done: $(FLOW_BUILD)/cts.done $(FLOW_BUILD)/route.sha256
+	$(ORFS) clean_route
+	$(ORFS) grt
+	touch $@
+
+$(FLOW_BUILD)/route.done: $(FLOW_BUILD)/grt.done
+	$(ORFS) route
+	touch $@
+
+$(FLOW_BUILD)/final.done: $(FLOW_BUILD)/route.done
+	$(ORFS) finish
+	touch $@
+
 floorplan: $(FLOW_BUILD)/floorplan.done
 place: $(FLOW_BUILD)/place.done
+cts: $(FLOW_BUILD)/cts.done
+grt: $(FLOW_BUILD)/grt.done
+route: $(FLOW_BUILD)/route.done
+final: $(FLOW_BUILD)/final.done
 
 # PLACED VIEWS AND TIMING
 $(FLOW_BUILD)/placed.def: $(FLOW_BUILD)/place.done flow/write_placed.tcl
@@ -134,3 +167,35 @@ flow-check-cases:
 		echo "FAIL: tmr_merged passed"; exit 1; fi
 	@grep -q "in the cones of" $(FLOW_BUILD)/case_tmr_merged.log || (echo "FAIL: tmr_merged failed without its message"; exit 1)
 	@echo "ok: tmr_merged rejected: $$(grep -h 'in the cones of' $(FLOW_BUILD)/case_tmr_merged.log | head -1)"
+
+# TIMING AFTER THE TREE, AT GLOBAL ROUTE AND FINAL
+# Both corners with propagated clocks; the final stage reads its extracted parasitics.
+stage-timing: $(FLOW_BUILD)/final.done flow/report_stage.tcl
+	for stage in 4_cts 5_1_grt; do \
+		DB=$(ORFS_RESULTS)/$$stage.odb PARASITICS=placement REPORT=$(FLOW_BUILD)/$${stage}_timing.txt \
+			$(PNR_RUN) flow/report_stage.tcl > $(FLOW_BUILD)/$${stage}_timing.log 2>&1 || exit 1; \
+	done
+	DB=$(ORFS_RESULTS)/6_final.odb PARASITICS=spef SPEF=$(ORFS_RESULTS)/6_final.spef REPORT=$(FLOW_BUILD)/6_final_timing.txt \
+		$(PNR_RUN) flow/report_stage.tcl > $(FLOW_BUILD)/6_final_timing.log 2>&1
+	@for stage in 4_cts 5_1_grt 6_final; do echo "== $$stage"; cat $(FLOW_BUILD)/$${stage}_timing.txt; done
+
+# PICTURE OF THE ROUTED LAYOUT
+doc/layout.png: $(FLOW_BUILD)/final.done scripts/layout_picture.py
+	klayout -zz -r scripts/layout_picture.py -rd gds=$(ORFS_RESULTS)/6_final.gds -rd out=$@ -rd width=720
+
+# The placed design is drawn by OpenROAD, which reads the DEF (not the database)
+doc/placement.png: $(FLOW_BUILD)/placed.def flow/placed_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< OUT=$(abspath $@) WIDTH=520 openroad -no_init -exit flow/placed_picture.tcl \
+		> $(FLOW_BUILD)/placed_picture.log 2>&1 || (tail -20 $(FLOW_BUILD)/placed_picture.log; exit 1)
+
+picture: doc/layout.png doc/placement.png
+
+# SIGN-OFF
+# The layout is built to GDS first. The project's own checks in SIGNOFF_CHECKS run
+# even when sign-off fails, and any failure fails the target.
+SIGNOFF_CHECKS ?= flow-checks
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff; status=$$?; \
+		for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+		exit $$status

@@ -38,3 +38,21 @@ dict for {owner box} $plan_keepouts {
   odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
     [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
 }
+
+# A ring of 5 um keeps cells and fill off every other edge. The SRAMs' array wells
+# end 3.8 um inside the macro's edge, and a cell well closer than 1.8 um to them
+# breaks the well rule NW.b1.
+set ring [expr {round(5.0 * $dbu)}]
+set core [$block getCoreArea]
+foreach owner [dict keys $placed] {
+  set box [[$block findInst [dict get $placed $owner]] getBBox]
+  set x0 [expr {max([$box xMin] - $ring, [$core xMin])}]
+  set y0 [expr {max([$box yMin] - $ring, [$core yMin])}]
+  set x1 [expr {min([$box xMax] + $ring, [$core xMax])}]
+  set y1 [expr {min([$box yMax] + $ring, [$core yMax])}]
+  odb::dbBlockage_create $block $x0 $y0 $x1 [$box yMin]
+  odb::dbBlockage_create $block $x0 [$box yMax] $x1 $y1
+  odb::dbBlockage_create $block $x0 [$box yMin] [$box xMin] [$box yMax]
+  odb::dbBlockage_create $block [$box xMax] [$box yMin] $x1 [$box yMax]
+}
+source $::env(FLOW_DIR)/frame_regions.tcl
