@@ -33,3 +33,19 @@ followed.
      - 0 (global route trial)
      - not run
      - 1,326,218 synthesized; 52.9% utilization placed
+   * - 003-first-full-pass (first sign-off, 48,836 cells)
+     - sign-off
+     - -12.593 (``link_out``, RTL since changed)
+     - -414.1
+     - +0.060 (fast)
+     - all edges with free tracks
+     - 392 (NW.b1)
+     - 896,707 cells; 54.5%
+   * - 003-first-full-pass (final pass, 49,060 cells)
+     - GDS and sign-off
+     - +0.336
+     - 0
+     - +0.039 (fast), +0.196 (slow)
+     - 392 tracks on 219 edges over the derated capacity at global route; 0 router violations
+     - 0 (extra rules off)
+     - 894,336 cells; 54.3%
