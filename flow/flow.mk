@@ -193,7 +193,7 @@ picture: doc/layout.png doc/placement.png
 # SIGN-OFF
 # The layout is built to GDS first. The project's own checks in SIGNOFF_CHECKS run
 # even when sign-off fails, and any failure fails the target.
-SIGNOFF_CHECKS ?= flow-checks
+SIGNOFF_CHECKS ?= flow-checks own-checks
 
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff; status=$$?; \

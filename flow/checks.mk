@@ -1,0 +1,117 @@
+include tools/sim.mk
+
+CHECKS_BUILD ?= build/checks
+REPORTS ?= build/reports
+OPENROAD ?= openroad
+ROUTED_NETLIST = $(ORFS_RESULTS)/6_final.v
+ROUTED_DEF = $(ORFS_RESULTS)/6_final.def
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_MODELS = --cells $(KIT_MODELS)/sg13g2_stdcell.v --primitives $(KIT_MODELS)/sg13g2_udp.v
+SRAM_MODELS = $(foreach m,$(SRAMS),--model tb/models/$(m).v)
+CHECK_LEFS = $(foreach l,$(FLOORPLAN_LEFS),--lef $(l))
+
+.PHONY: own-checks own-check-cases scan-shift four-state triplet-spacing utilization clock-report
+
+# OWN CHECKS ON THE ROUTED DESIGN
+# Every check runs, and the target fails if any of them fails. The routed design
+# is taken as it stands; `make final` builds it.
+OWN_CHECKS = scan-shift four-state triplet-spacing utilization clock-report
+
+own-checks:
+	@status=0; for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || { echo "own check failed: $$check"; status=1; }; \
+	done; exit $$status
+
+scan-shift:
+	@mkdir -p $(REPORTS)
+	python3 scripts/scan_shift.py --netlist $(ROUTED_NETLIST) $(CHECK_LEFS) $(CELL_MODELS) $(SRAM_MODELS) \
+		--bench tb/scan_shift_tb.sv --simulator "$(SIM_RUN)" --work $(CHECKS_BUILD)/scan_shift \
+		> $(REPORTS)/scan_shift.txt 2>&1; status=$$?; cat $(REPORTS)/scan_shift.txt; exit $$status
+
+four-state:
+	@mkdir -p $(REPORTS)
+	python3 scripts/four_state.py --design design.json --bench tb/four_state_tb.sv $(CELL_MODELS) $(SRAM_MODELS) \
+		--simulator "$(SIM_RUN)" --work $(CHECKS_BUILD)/four_state \
+		> $(REPORTS)/four_state.txt 2>&1; status=$$?; cat $(REPORTS)/four_state.txt; exit $$status
+
+triplet-spacing:
+	python3 scripts/triplet_spacing.py --def $(ROUTED_DEF) --netlist $(SYNTH_NETLIST) --final $(ROUTED_NETLIST) \
+		$(CHECK_LEFS) --report $(REPORTS)/triplet_spacing.txt
+
+utilization:
+	@mkdir -p $(REPORTS)
+	python3 scripts/utilization.py --def $(ROUTED_DEF) $(CHECK_LEFS) \
+		> $(REPORTS)/utilization.txt 2>&1; status=$$?; cat $(REPORTS)/utilization.txt; exit $$status
+
+# CLOCK REPORT
+# One session per corner. OpenROAD reads a flat name with a '/' in it (the
+# triplication copies' cells) as a hierarchical path when it annotates parasitics,
+# so run-time copies of the DEF and SPEF spell '/' as '__' in names. The sign-off
+# command's own extraction is used when it is newer than the routed DEF.
+CLOCK_BUILD = $(CHECKS_BUILD)/clock
+SIGNOFF_SPEF_slow = build/signoff/parasitics/slow_1p08V_125C.spef
+SIGNOFF_SPEF_fast = build/signoff/parasitics/fast_1p32V_m40C.spef
+
+clock-report:
+	@mkdir -p $(CLOCK_BUILD) $(REPORTS)
+	@test -f $(ROUTED_DEF) || { echo "clock_report: missing $(ROUTED_DEF)"; exit 1; }
+	sed '/^DIVIDERCHAR/!s#/#__#g' $(ROUTED_DEF) > $(CLOCK_BUILD)/routed.def
+	@for corner in slow fast; do \
+		case $$corner in slow) extracted=$(SIGNOFF_SPEF_slow);; fast) extracted=$(SIGNOFF_SPEF_fast);; esac; \
+		if [ -f $$extracted ] && [ $$extracted -nt $(ROUTED_DEF) ]; then source=$$extracted; \
+		elif [ -f $(ORFS_RESULTS)/6_final.spef ]; then source=$(ORFS_RESULTS)/6_final.spef; else source=""; fi; \
+		spef=""; \
+		if [ -n "$$source" ]; then spef=$(CLOCK_BUILD)/$$corner.spef; sed '/^\*DIVIDER/!s#/#__#g' $$source > $$spef; fi; \
+		echo "clock report, $$corner corner, parasitics $${source:-estimated}"; \
+		CORNER=$$corner DEF=$(CLOCK_BUILD)/routed.def SDC=constraints/func.sdc SPEF=$$spef REPORT=$(CLOCK_BUILD)/$$corner.txt \
+			$(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(CLOCK_BUILD)/$$corner.log 2>&1 \
+			|| { tail -5 $(CLOCK_BUILD)/$$corner.log; exit 1; }; \
+		if grep -E 'STA-16(48|50)|^\[ERROR' $(CLOCK_BUILD)/$$corner.log | head -3 | grep .; then \
+			echo "clock_report: the parasitics do not fit the design"; exit 1; fi; \
+	done
+	cat $(CLOCK_BUILD)/slow.txt $(CLOCK_BUILD)/fast.txt > $(REPORTS)/clock_report.txt
+	@cat $(REPORTS)/clock_report.txt
+
+# BAD INPUTS
+# Each check is run on a bad input and must fail with its own message.
+CASES_BUILD = $(CHECKS_BUILD)/cases
+
+define expect_failure
+	@if $(2) > $(CASES_BUILD)/$(1).log 2>&1; then echo "FAIL: $(1) passed"; exit 1; fi
+	@grep -q "$(3)" $(CASES_BUILD)/$(1).log || { echo "FAIL: $(1) failed without its message"; tail -5 $(CASES_BUILD)/$(1).log; exit 1; }
+	@echo "ok: $(1) rejected: $$(grep -h "$(3)" $(CASES_BUILD)/$(1).log | head -1)"
+endef
+
+SCAN_CASE = python3 scripts/scan_shift.py $(CELL_MODELS) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	--bench tb/scan_shift_tb.sv --simulator "$(SIM_RUN)"
+
+own-check-cases:
+	@rm -rf $(CASES_BUILD) && mkdir -p $(CASES_BUILD)
+
+	@# a scan link cut in chain 3, and a flip-flop of chain 5 whose scan enable is tied low
+	sed '/ c3_f1 /s/SCD(c3_q0)/SCD(c3_open)/' tests/cases/scan_shift/chains.v > $(CASES_BUILD)/broken_link.v
+	sed '/ c5_f1 /s/SCE(scan_enable)/SCE(zero)/' tests/cases/scan_shift/chains.v > $(CASES_BUILD)/scan_enable_tied.v
+	$(call expect_failure,scan_broken_link,$(SCAN_CASE) --netlist $(CASES_BUILD)/broken_link.v --work $(CASES_BUILD)/broken_link,chain 3 broken)
+	$(call expect_failure,scan_enable_tied,$(SCAN_CASE) --netlist $(CASES_BUILD)/scan_enable_tied.v --work $(CASES_BUILD)/scan_enable_tied,chain 5: FAIL)
+
+	@# the reset taken off the flip-flop behind link_out_valid
+	mkdir -p $(CASES_BUILD)/four_state_rtl
+	cp -r rtl design.json $(CASES_BUILD)/four_state_rtl/
+	patch -s -p1 -d $(CASES_BUILD)/four_state_rtl < tests/cases/four_state/output_valid_without_reset.patch
+	$(call expect_failure,four_state_no_reset,python3 scripts/four_state.py --design design.json \
+		--root $(CASES_BUILD)/four_state_rtl --bench tb/four_state_tb.sv $(CELL_MODELS) $(SRAM_MODELS) \
+		--simulator "$(SIM_RUN)" --work $(CASES_BUILD)/four_state,a control output is unknown)
+
+	@# two copies of one triplet 5 um apart
+	$(call expect_failure,triplet_spacing_close,python3 scripts/triplet_spacing.py \
+		--def tests/cases/triplet_spacing/close.def --netlist tests/cases/triplet_spacing/close.v \
+		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --report $(CASES_BUILD)/triplet_spacing.txt,TOO CLOSE)
+
+	@# a DEF cut short inside its components
+	$(call expect_failure,utilization_truncated,python3 scripts/utilization.py \
+		--def tests/cases/utilization/truncated.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef,cut short)
+
+	@# a clock without registers
+	$(call expect_failure,clock_report_no_registers,env CORNER=slow DEF=tests/cases/clock_report/no_fabric_registers.def \
+		SDC=tests/cases/clock_report/clocks.sdc SPEF= REPORT=$(CASES_BUILD)/clock_report.txt \
+		$(OPENROAD) -no_init -exit scripts/clock_report.tcl,clk_fabric has no registers)
