@@ -6,7 +6,7 @@ include tools/flow.mk
 include flow/flow.mk
 include flow/checks.mk
 
-.PHONY: all ci model-check bench early
+.PHONY: all ci model-check bench function
 
 all: place
 
@@ -18,5 +18,9 @@ model-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
 
+# The bench with coverage and the mutants that it must catch
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
+
 # CONTINUOUS INTEGRATION
-ci: model-check bench place flow-checks flow-check-cases equiv flow-early
+ci: model-check function place flow-checks flow-check-cases equiv flow-early
