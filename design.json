@@ -76,7 +76,9 @@
       "+test=slots",
       "+test=backpressure",
       "+test=resets",
-      "+test=packets"
+      "+test=packets",
+      "+test=edges",
+      "+test=testmode"
     ],
     "timescale": "1ns/1ps"
   },

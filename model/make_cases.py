@@ -3,7 +3,7 @@
 import argparse
 import os
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "2")
@@ -16,7 +16,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from ranging_model.code import gold_code
 from ranging_model.layout import sbank_images
 from ranging_model.loader import CAPTURE_SAMPLES, join_sample, nco_phases, sample_cycles
-from ranging_model.peak import metrics
+from ranging_model.peak import detected, metrics
 from ranging_model.search import run_search
 
 REPOSITORY = Path(__file__).resolve().parent.parent
@@ -40,6 +40,7 @@ class Case:
     tone: tuple = None           # (amplitude, cycles per 2,048 samples)
     seed: int = 1
     tie: tuple = None            # indices that must share the peak metric
+    edge: bool = False           # threshold chosen just above the detection, see edge_threshold
 
 
 CASES = [
@@ -55,6 +56,14 @@ CASES = [
          seed=100, tie=(300, 1748)),
     Case("tie_early", 0x0D2, -80000, -500, 128, [(100, 24.0, 0.0), (-200, 24.0, 0.0)],
          noise=1.5, seed=100, tie=(100, 1848)),
+]
+
+# Cases for the bench's edge checks. The peak of odd_lag is an odd point in the first
+# bank, and noise_edge misses the detection by at most 2,048 in the compare's units.
+EDGE_CASES = [
+    Case("odd_lag", 0x1A5, 161464, 20000, 128, [(335, 32.0, 0.7)], residual_step=10000),
+    Case("noise_edge", 0x3FF, 77777, 0, 0, [], noise=30.0, seed=40, edge=True),
+    Case("zero", 0x2C7, -250000, -30000, 255, []),
 ]
 
 
@@ -96,17 +105,41 @@ def is_tie(result, indices):
     return top[0] == top[1] and top[0] > others.max()
 
 
+def edge_threshold(result):
+    """Threshold whose product exceeds peak * 32768 by 1 to 2,048, or None."""
+    scaled = result.peak_metric * 32768
+    if result.metric_sum == 0:
+        return None
+    threshold = scaled // result.metric_sum + 1
+    excess = threshold * result.metric_sum - scaled
+    return threshold if threshold <= 255 and excess <= 2048 else None
+
+
 def generate(case):
-    """Sample words, seed and search result of a case; a tie case tries seeds until it ties."""
+    """Sample words, seed and search result of a case; a tie or edge case tries seeds until it fits."""
     seed = case.seed
     while True:
         words = synthesize(case, seed)
         result = search(case, words)
-        if case.tie is None or is_tie(result, case.tie):
+        if case.tie is not None:
+            found = is_tie(result, case.tie)
+        elif case.edge:
+            found = edge_threshold(result) is not None
+        else:
+            found = True
+        if found:
             return words, seed, result
         seed += 1
         if seed > case.seed + 2000:
-            raise RuntimeError(f"no tie found for case {case.name}")
+            raise RuntimeError(f"no seed found for case {case.name}")
+
+
+def settled(case, result):
+    """The case with its edge threshold in place, and the result's detection at it."""
+    if case.edge:
+        case = replace(case, threshold=edge_threshold(result))
+    return case, replace(result, detected=detected(result.peak_metric, result.metric_sum,
+                                                   case.threshold))
 
 
 # FILES
@@ -130,8 +163,9 @@ def case_files(case, words, result):
 def all_files():
     files = {}
     summary = []
-    for case in CASES:
+    for case in CASES + EDGE_CASES:
         words, seed, result = generate(case)
+        case, result = settled(case, result)
         files.update(case_files(case, words, result))
         summary.append((case, seed, result))
     return files, summary
@@ -146,7 +180,8 @@ def main():
     for name, text in files.items():
         (arguments.out / name).write_text(text)
     for case, seed, result in summary:
-        margin = result.peak_metric * 32768 / (case.threshold * result.metric_sum)
+        product = case.threshold * result.metric_sum
+        margin = result.peak_metric * 32768 / product if product else float("inf")
         saturated = ", ".join(f"{stage} {count}" for stage, count in result.saturations.items())
         print(f"{case.name:16s} seed {seed:4d} index {result.peak_index:4d} "
               f"metric {result.peak_metric:4d} sum {result.metric_sum:6d} "
