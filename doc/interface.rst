@@ -439,6 +439,9 @@ Test mode
 
 With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins act
 directly, and every SRAM enable is held low, so shifting never writes a table or a
-bank. With ``scan_en`` high every clock gate is open. Eight scan chains run from
+bank. A reset in test mode clears what it clears in functional mode, at once, and
+a pulse shorter than a clock period is enough. Packets are still parsed in test mode,
+but their table writes leave the SRAMs unchanged. A reply to a read request has no
+bound on its latency beyond the outbound order. With ``scan_en`` high every clock gate is open. Eight scan chains run from
 ``scan_in[k]`` to ``scan_out[k]``; chain 7 holds the flip-flops clocked by
 ``clk_fabric`` and chains 0 to 6 those clocked by ``clk_core``.
