@@ -82,6 +82,10 @@ define expect_failure
 	@echo "ok: $(1) rejected: $$(grep -h "$(3)" $(CASES_BUILD)/$(1).log | head -1)"
 endef
 
+SPACING_CASES = tests/cases/triplet_spacing
+SPACING_CASE = python3 scripts/triplet_spacing.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	--def $(SPACING_CASES)
+
 SCAN_CASE = python3 scripts/scan_shift.py $(CELL_MODELS) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	--bench tb/scan_shift_tb.sv --simulator "$(SIM_RUN)"
 
@@ -103,9 +107,18 @@ own-check-cases:
 		--simulator "$(SIM_RUN)" --work $(CASES_BUILD)/four_state,a control output is unknown)
 
 	@# two copies of one triplet 5 um apart
-	$(call expect_failure,triplet_spacing_close,python3 scripts/triplet_spacing.py \
-		--def tests/cases/triplet_spacing/close.def --netlist tests/cases/triplet_spacing/close.v \
-		--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --report $(CASES_BUILD)/triplet_spacing.txt,TOO CLOSE)
+	$(call expect_failure,triplet_spacing_close,$(SPACING_CASE)/close.def --netlist $(SPACING_CASES)/close.v \
+		--final $(SPACING_CASES)/close_final.v --report $(CASES_BUILD)/triplet_spacing.txt,TOO CLOSE)
+
+	@# a buffer in one copy's cone that also drives shared logic, placed against another copy
+	$(call expect_failure,triplet_spacing_shared_buffer,$(SPACING_CASE)/shared_buffer.def \
+		--netlist $(SPACING_CASES)/shared_buffer.v --final $(SPACING_CASES)/shared_buffer_final.v \
+		--report $(CASES_BUILD)/triplet_spacing_shared_buffer.txt,tmr_a/fanout9.*TOO CLOSE)
+
+	@# a buffer that carries one copy's next state into another copy
+	$(call expect_failure,triplet_spacing_joined,$(SPACING_CASE)/joined.def \
+		--netlist $(SPACING_CASES)/joined.v --final $(SPACING_CASES)/joined_final.v \
+		--report $(CASES_BUILD)/triplet_spacing_joined.txt,carries the logic of u_unit.u_keep_tmr_a into)
 
 	@# a DEF cut short inside its components
 	$(call expect_failure,utilization_truncated,python3 scripts/utilization.py \

@@ -1,11 +1,30 @@
 # Each triplication copy gets inclusive regions in the interleaved rows of its
-# zone. The members are the cells of the copy instance and the buffer trees that
-# repair puts on its inner nets, so the script runs again after every step that
-# adds cells. Repeaters on the wires that enter a copy stay free, because they
-# span the distance from the driving zone.
+# zone. The members are the cells of the copy instance and every cell that the
+# layout adds in the cone of the copy's flip-flops, so the script runs again
+# after every step that adds cells.
 source $::env(FLOORPLAN_PLAN)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# SYNTHESIZED CELLS
+# The first run marks the cells that synthesis wrote. Cells added later carry
+# no copy of their own: the layout names them after a driver wherever their
+# loads lie.
+set first_run 1
+foreach entry $plan_regions {
+  if {[$block findRegion [lindex $entry 0]] ne "NULL"} {
+    set first_run 0
+  }
+}
+if {$first_run} {
+  foreach inst [$block getInsts] {
+    odb::dbBoolProperty_create $inst synthesized 1
+  }
+}
+
+proc synthesized {inst} {
+  return [expr {[odb::dbBoolProperty_find $inst synthesized] ne "NULL"}]
+}
 
 proc single_stage {inst} {
   # A buffer, an inverter or a delay cell: one signal input, one signal output
@@ -26,6 +45,32 @@ proc single_stage {inst} {
     }
   }
   return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc stops {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] || [$master isBlock]}]
+}
+
+proc data_drivers {inst} {
+  # Drivers of the data and reset inputs: clocks and scan pins are idle in operation
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] in {CLK SCD SCE GATE} || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    lappend drivers $driver
+  }
+  return $drivers
 }
 
 proc tree_within {inst members} {
@@ -60,7 +105,172 @@ proc tree_within {inst members} {
   return $tree
 }
 
-proc inner_buffers {members} {
+# COPY CELLS
+set copy_of {}
+set region_of {}
+foreach entry $plan_regions {
+  lassign $entry name letter prefixes boxes
+  foreach prefix $prefixes {
+    dict set region_of "$prefix $letter" $name
+  }
+}
+foreach inst [$block getInsts] {
+  if {![synthesized $inst]} {
+    continue
+  }
+  if {[regexp {^(.*_tmr_)([abc])/} [$inst getName] -> stem letter] && [dict exists $region_of "$stem $letter"]} {
+    dict set copy_of [$inst getName] [list $stem $letter]
+  }
+}
+
+# CONES
+# Each copy's cone runs back from its flip-flops through combinational cells to
+# flip-flops, ports and the synthesized cells outside the copy.
+set reached {}
+dict for {inst_name key} $copy_of {
+  set inst [$block findInst $inst_name]
+  if {![stops $inst]} {
+    continue
+  }
+  set pending [data_drivers $inst]
+  while {[llength $pending]} {
+    set driver [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$driver eq "NULL" || [stops $driver]} {
+      continue
+    }
+    set driver_name [$driver getName]
+    if {[dict exists $reached $driver_name] && $key in [dict get $reached $driver_name]} {
+      continue
+    }
+    if {[synthesized $driver] && (![dict exists $copy_of $driver_name] || [dict get $copy_of $driver_name] ne $key)} {
+      continue
+    }
+    dict lappend reached $driver_name $key
+    lappend pending {*}[data_drivers $driver]
+  }
+}
+
+proc origins {inst copy_of} {
+  # First flip-flops, ports and synthesized cells behind an added cell, through
+  # added cells and the copies' own buffers and inverters
+  set found {}
+  set seen [dict create [$inst getName] 1]
+  set pending [data_drivers $inst]
+  while {[llength $pending]} {
+    set driver [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    if {[stops $driver] || ([synthesized $driver] && !([dict exists $copy_of [$driver getName]] && [single_stage $driver]))} {
+      lappend found $driver
+    } elseif {![dict exists $seen [$driver getName]]} {
+      dict set seen [$driver getName] 1
+      lappend pending {*}[data_drivers $driver]
+    }
+  }
+  return $found
+}
+
+# OWNERS OF ADDED CELLS
+# An added cell joins the copy whose logic it carries, also where it drives
+# logic outside the copy. One that carries a flip-flop's output joins that
+# flip-flop's copy, and one on an input joins the single copy that it feeds.
+# One on an input of several copies stays free, as its source is common to them.
+set owner {}
+set faults 0
+dict for {inst_name keys} $reached {
+  set inst [$block findInst $inst_name]
+  if {[synthesized $inst]} {
+    continue
+  }
+  set sources [origins $inst $copy_of]
+  foreach stem [lsort -unique [lmap key $keys {lindex $key 0}]] {
+    set here [lsort -unique [lmap key $keys {expr {[lindex $key 0] eq $stem ? $key : [continue]}}]]
+    set logic {}
+    set flops {}
+    foreach source $sources {
+      set source_name [$source getName]
+      if {![dict exists $copy_of $source_name] || [lindex [dict get $copy_of $source_name] 0] ne $stem} {
+        continue
+      }
+      if {[stops $source]} {
+        lappend flops [dict get $copy_of $source_name]
+      } else {
+        lappend logic [dict get $copy_of $source_name]
+      }
+    }
+    set logic [lsort -unique $logic]
+    set flops [lsort -unique $flops]
+    set chosen {}
+    if {[llength $logic] == 1} {
+      set chosen [lindex $logic 0]
+      if {[llength $here] > 1 || [lindex $here 0] ne $chosen} {
+        puts "triplication regions: $inst_name carries the logic of [join $chosen {}] into [join [lmap key $here {join $key {}}] {, }]"
+        incr faults
+      }
+    } elseif {[llength $logic] > 1} {
+      puts "triplication regions: $inst_name carries the logic of [join [lmap key $logic {join $key {}}] {, }]"
+      incr faults
+    } elseif {[llength $flops] == 1} {
+      set chosen [lindex $flops 0]
+    } elseif {[llength $here] == 1} {
+      set chosen [lindex $here 0]
+    } elseif {[llength $flops]} {
+      puts "triplication regions: $inst_name joins the flip-flops of [join [lmap key $flops {join $key {}}] {, }]"
+      incr faults
+    }
+    if {[llength $chosen]} {
+      dict set owner $inst_name [dict get $region_of [join $chosen " "]]
+    }
+  }
+}
+
+# REGIONS
+set assigned 0
+foreach entry $plan_regions {
+  lassign $entry name letter prefixes boxes
+
+  # Regions are made anew on every run, with the cells of the copy instance and
+  # the added cells found above
+  set members {}
+  set region [$block findRegion $name]
+  if {$region ne "NULL"} {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+  }
+  dict for {inst_name key} $copy_of {
+    if {[dict get $region_of [join $key " "]] eq $name} {
+      dict set members $inst_name [$block findInst $inst_name]
+    }
+  }
+  if {![dict size $members]} {
+    error "triplication region $name: no cells under [join $prefixes ,]$letter"
+  }
+  set added 0
+  dict for {inst_name region_name} $owner {
+    if {$region_name eq $name} {
+      dict set members $inst_name [$block findInst $inst_name]
+      incr added
+    }
+  }
+
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+
+  # Buffer trees below the copy whose every leaf is in the copy
   foreach inst [dict values $members] {
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
@@ -77,51 +287,6 @@ proc inner_buffers {members} {
       }
     }
   }
-  return $members
-}
-
-set assigned 0
-foreach entry $plan_regions {
-  lassign $entry name letter prefixes boxes
-
-  # Regions are made anew on every run. The first run takes the cells of the copy
-  # instance by name; later runs keep the members found before, because repair
-  # names its new cells after the driver's instance, wherever their loads are.
-  set members {}
-  set region [$block findRegion $name]
-  if {$region ne "NULL"} {
-    foreach group [$region getGroups] {
-      foreach inst [$group getInsts] {
-        dict set members [$inst getName] $inst
-        $group removeInst $inst
-      }
-      odb::dbGroup_destroy $group
-    }
-    odb::dbRegion_destroy $region
-  } else {
-    foreach inst [$block getInsts] {
-      set inst_name [$inst getName]
-      foreach prefix $prefixes {
-        if {[string first "$prefix$letter/" $inst_name] == 0} {
-          dict set members $inst_name $inst
-        }
-      }
-    }
-  }
-  if {![dict size $members]} {
-    error "triplication region $name: no cells under [join $prefixes ,]$letter"
-  }
-
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-  }
-  set group [odb::dbGroup_create $region $name]
-
-  set members [inner_buffers $members]
   dict for {inst_name inst} $members {
     set old [$inst getGroup]
     if {$old ne "NULL"} {
@@ -129,7 +294,7 @@ foreach entry $plan_regions {
     }
     $group addInst $inst
   }
-  puts "triplication region $name: [dict size $members] cells in [llength $boxes] bands"
+  puts "triplication region $name: [dict size $members] cells ($added added in the cones) in [llength $boxes] bands"
   incr assigned [dict size $members]
 }
-puts "triplication regions: $assigned cells assigned"
+puts "triplication regions: $assigned cells assigned, $faults cells that join two copies"

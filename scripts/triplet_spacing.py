@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Smallest edge-to-edge distance between the copies of each triplet in a placed or routed DEF."""
+"""Smallest edge-to-edge distance between the copies of each triplet in a routed design."""
 
 import argparse
 import re
@@ -11,6 +11,8 @@ import numpy as np
 
 COPY = re.compile(r"^(.*_tmr_)([abc])$")
 SINGLE_STAGE = re.compile(r"sg13g2_(buf|inv|dlygate)")
+SEQUENTIAL = re.compile(r"sg13g2_(s?df\w*|dl[hl]\w*|slgcp\w*)$")
+NOT_TRACED = {"SCD", "SCE", "GATE"}    # scan path and scan enable: idle in operation
 
 
 class Failure(Exception):
@@ -25,19 +27,38 @@ def plain(name):
     return name.replace("\\", "")
 
 
-def lef_sizes(paths):
-    sizes = {}
+def read_lef(paths):
+    # Size, class and pin directions of every macro
+    masters = {}
     for path in paths:
         macro = None
+        pin = None
         for line in Path(path).read_text().splitlines():
             words = line.split()
-            if len(words) >= 2 and words[0] == "MACRO":
+            if not words:
+                continue
+            if words[0] == "MACRO" and len(words) >= 2:
                 macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
-                sizes[macro] = (float(words[1]), float(words[3]))
-    if not sizes:
+                masters[macro] = {"size": None, "block": False, "outputs": set(), "clocks": set()}
+            elif macro is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                masters[macro]["block"] = len(words) >= 2 and words[1] == "BLOCK"
+            elif words[0] == "SIZE" and len(words) >= 4:
+                masters[macro]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and len(words) >= 2:
+                pin = words[1]
+            elif pin and words[0] == "DIRECTION" and len(words) >= 2 and words[1] == "OUTPUT":
+                masters[macro]["outputs"].add(pin)
+            elif pin and words[0] == "USE" and len(words) >= 2 and words[1] == "CLOCK":
+                masters[macro]["clocks"].add(pin)
+            elif pin and words == ["END", pin]:
+                pin = None
+            elif words == ["END", macro]:
+                macro = None
+    if not any(master["size"] for master in masters.values()):
         raise Failure("no cell sizes in the LEF files")
-    return sizes
+    return masters
 
 
 def section(text, name):
@@ -45,7 +66,7 @@ def section(text, name):
     return found.group(1) if found else None
 
 
-def read_def(path, sizes):
+def read_def(path, masters):
     text = Path(path).read_text()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, flags=re.M)
     components = section(text, "COMPONENTS")
@@ -64,35 +85,20 @@ def read_def(path, sizes):
         place = re.search(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", rest)
         if not place:
             raise Failure(f"component {name} is not placed")
-        if master not in sizes:
+        if master not in masters or not masters[master]["size"]:
             raise Failure(f"no LEF size for {master}")
-        width, height = sizes[master]
+        width, height = masters[master]["size"]
         if place.group(3) in ("E", "W", "FE", "FW"):
             width, height = height, width
         x = int(place.group(1)) / units
         y = int(place.group(2)) / units
-        boxes[plain(name)] = (master, (x, y, x + width, y + height))
-
-    groups = {}
-    groups_text = section(text, "GROUPS")
-    for statement in (groups_text or "").split(";"):
-        words = statement.split()
-        if not words:
-            continue
-        if words[0] != "-" or len(words) < 2:
-            raise Failure(f"unparsed group in {path}: {statement.strip()[:80]}")
-        members = []
-        for word in words[2:]:
-            if word.startswith("+"):
-                break
-            members.append(plain(word))
-        groups[words[1]] = members
-    return boxes, groups
+        boxes[plain(name)] = (x, y, x + width, y + height)
+    return boxes
 
 
 def read_copies(path):
     # Copy instances in the synthesized netlist's top module, by triplet, with the
-    # cells of each copy module
+    # cells of each copy module, and every synthesized cell by its flat name
     text = re.sub(r"//[^\n]*", "", Path(path).read_text())
     modules = {}
     for found in re.finditer(r"^module\s+(\S+?)\s*\((.*?)^endmodule", text, flags=re.S | re.M):
@@ -117,42 +123,69 @@ def read_copies(path):
     if len(tops) != 1:
         raise Failure(f"{path} has {len(tops)} top modules")
     triplets = defaultdict(dict)
-    copy_cells = {}
+    copy_of = {}
     for master, name in modules[tops[0]]:
         copy = COPY.match(name)
         if copy and master in modules:
             triplets[copy.group(1)][copy.group(2)] = name
-            copy_cells[copy.group(1), copy.group(2)] = set(cells(master, name + "/"))
+            for cell in cells(master, name + "/"):
+                copy_of[cell] = (copy.group(1), copy.group(2))
     if not triplets:
         raise Failure(f"no triplication copies (NAME_tmr_a, _b, _c) in {path}")
     for stem, copies in triplets.items():
         if sorted(copies) != ["a", "b", "c"]:
             raise Failure(f"triplet {stem} has copies {sorted(copies)} in {path}")
-    return triplets, copy_cells
+    return triplets, copy_of, set(cells(tops[0], ""))
 
 
-def read_connections(path):
-    # Driver of each net and the input net of each buffer or inverter, from a flat netlist
-    text = re.sub(r"//[^\n]*", "", Path(path).read_text())
-    drivers = {}
-    inputs = {}
-    loads = defaultdict(list)
-    for found in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+\s|\w+)\s*\(((?:[^;])*)\)\s*;", text, flags=re.M):
-        master, name, connections = found.groups()
-        name = plain(name)
-        for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", connections):
-            if not net or net.startswith("{"):
+class Netlist:
+    # Cells, pins and nets of a flat netlist
+    def __init__(self, path, masters):
+        text = re.sub(r"//[^\n]*", "", Path(path).read_text())
+        self.master = {}
+        self.inputs = defaultdict(list)     # cell -> [(pin, net)]
+        self.outputs = defaultdict(list)    # cell -> [net]
+        self.driver = {}
+        self.loads = defaultdict(list)      # net -> [(cell, pin)]
+        body = re.search(r"^module\s.*?;(.*?)^endmodule", text, flags=re.S | re.M)
+        if not body:
+            raise Failure(f"no module in {path}")
+        for statement in body.group(1).split(";"):
+            found = re.match(r"\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*)\)\s*$", statement, flags=re.S)
+            if not found or found.group(1) in ("input", "output", "inout", "wire", "assign", "supply0", "supply1"):
+                if statement.strip() and not re.match(r"\s*(input|output|inout|wire|assign|supply[01])\b", statement):
+                    raise Failure(f"unparsed statement in {path}: {statement.strip()[:80]}")
+                if statement.strip().startswith("assign"):
+                    raise Failure(f"assign statements are not read: {statement.strip()[:80]}")
                 continue
-            net = plain(net)
-            if pin in ("X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"):
-                drivers[net] = name
-            else:
-                loads[net].append(name)
-                if SINGLE_STAGE.match(master) and pin == "A":
-                    inputs[name] = net
-    if not drivers:
-        raise Failure(f"no cells in {path}")
-    return drivers, inputs, loads
+            master, name, connections = found.groups()
+            if master not in masters:
+                raise Failure(f"no LEF view of {master} ({plain(name)})")
+            name = plain(name)
+            self.master[name] = master
+            for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", connections):
+                if not net or net.startswith("{"):
+                    continue
+                net = plain(net)
+                if pin in masters[master]["outputs"]:
+                    self.driver[net] = name
+                    self.outputs[name].append(net)
+                else:
+                    self.loads[net].append((name, pin))
+                    self.inputs[name].append((pin, net))
+        if not self.master:
+            raise Failure(f"no cells in {path}")
+        self.masters = masters
+
+    def sequential(self, cell):
+        master = self.master[cell]
+        return bool(SEQUENTIAL.match(master)) or self.masters[master]["block"]
+
+    def traced(self, cell):
+        # Input nets that carry data into a cell: clocks and scan pins left out
+        clocks = self.masters[self.master[cell]]["clocks"]
+        return [net for pin, net in self.inputs[cell] if pin not in clocks and pin not in NOT_TRACED
+                and not (self.sequential(cell) and pin == "CLK")]
 
 
 def gaps(first, second):
@@ -160,6 +193,8 @@ def gaps(first, second):
     a = np.array(first)
     b = np.array(second)
     best = (np.inf, 0, 0)
+    if not len(a) or not len(b):
+        return best
     for start in range(0, len(a), 512):
         part = a[start:start + 512, None, :]
         dx = np.maximum(np.maximum(part[..., 0] - b[None, :, 2], b[None, :, 0] - part[..., 2]), 0.0)
@@ -171,114 +206,155 @@ def gaps(first, second):
     return best
 
 
+def nearest(boxes, others):
+    # Distance from each box to the nearest of the others
+    a = np.array(boxes)
+    b = np.array(others)
+    result = np.full(len(a), np.inf)
+    if not len(a) or not len(b):
+        return result
+    for start in range(0, len(a), 512):
+        part = a[start:start + 512, None, :]
+        dx = np.maximum(np.maximum(part[..., 0] - b[None, :, 2], b[None, :, 0] - part[..., 2]), 0.0)
+        dy = np.maximum(np.maximum(part[..., 1] - b[None, :, 3], b[None, :, 1] - part[..., 3]), 0.0)
+        result[start:start + 512] = np.hypot(dx, dy).min(axis=1)
+    return result
+
+
+def cones(netlist, copy_of, synthesized):
+    # Each copy's cone runs back from the data and reset pins of its flip-flops
+    # through combinational cells and stops at flip-flops, macros, ports and the
+    # synthesized cells outside the copy, which are the copy's input ports.
+    # Cells added by the layout carry no copy of their own and are crossed.
+    reached = defaultdict(set)
+    for cell in netlist.master:
+        key = copy_of.get(cell)
+        if not key or not netlist.sequential(cell):
+            continue
+        pending = list(netlist.traced(cell))
+        seen = reached[key]
+        while pending:
+            driver = netlist.driver.get(pending.pop())
+            if driver is None or driver in seen or netlist.sequential(driver):
+                continue
+            if driver in synthesized and copy_of.get(driver) != key:
+                continue
+            seen.add(driver)
+            pending.extend(netlist.traced(driver))
+
+    # Where an added cell takes its signals from: the first flip-flops, ports and
+    # synthesized cells behind it, looking through added cells and through the
+    # copies' own buffers and inverters
+    def origins(cell):
+        found = set()
+        pending = list(netlist.traced(cell))
+        seen = {cell}
+        while pending:
+            driver = netlist.driver.get(pending.pop())
+            if driver is None:
+                found.add(None)
+            elif netlist.sequential(driver) or (driver in synthesized and not (driver in copy_of and single_stage(driver))):
+                found.add(driver)
+            elif driver not in seen:
+                seen.add(driver)
+                pending.extend(netlist.traced(driver))
+        return found
+
+    def single_stage(cell):
+        return bool(SINGLE_STAGE.match(netlist.master[cell]))
+
+    # An added cell belongs to the copy whose logic it carries, also where it
+    # drives logic outside the copy. One that carries a flip-flop's output belongs
+    # to that flip-flop's copy wherever the voters are. One on an input belongs
+    # to the copy it feeds, and when it feeds several it is common to them, as its
+    # untriplicated source is. A cell that carries one copy's logic into another
+    # copy, or the logic of two copies, is a fault.
+    owner = defaultdict(set)
+    for key, cells in reached.items():
+        for cell in cells:
+            owner[cell].add(key)
+    members = defaultdict(set)
+    faults = []
+    common = set()
+    for cell, keys in owner.items():
+        if cell in synthesized:
+            members[copy_of[cell]].add(cell)
+            continue
+        sources = origins(cell)
+        for stem in sorted({stem for stem, _ in keys}):
+            here = {key for key in keys if key[0] == stem}
+            logic, flops = set(), set()
+            for source in sources:
+                key = copy_of.get(source)
+                if key and key[0] == stem:
+                    (flops if netlist.sequential(source) else logic).add(key)
+            names = lambda found: " and ".join(stem + letter for _, letter in sorted(found))
+            if len(logic) > 1:
+                faults.append((cell, f"carries the logic of {names(logic)}"))
+            elif logic:
+                if here - logic:
+                    faults.append((cell, f"carries the logic of {names(logic)} into {names(here - logic)}"))
+                members[next(iter(logic))].add(cell)
+            elif len(flops) == 1:
+                members[next(iter(flops))].add(cell)
+            elif len(here) == 1:
+                members[next(iter(here))].add(cell)
+            elif flops:
+                faults.append((cell, f"joins the flip-flops of {names(flops)} ahead of {names(here)}"))
+            else:
+                common.add(cell)
+    for cell in netlist.master:
+        if copy_of.get(cell) and netlist.sequential(cell):
+            members[copy_of[cell]].add(cell)
+    return members, faults, common
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist with the copy instances")
-    parser.add_argument("--final", help="flat netlist of the same layout, for the drivers of added buffers")
+    parser.add_argument("--final", required=True, help="flat netlist of the same layout")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--min", type=float, default=10.0, help="least distance between copies, um")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
-    for path in [arguments.def_file, arguments.netlist, *arguments.lef] + ([arguments.final] if arguments.final else []):
+    for path in [arguments.def_file, arguments.netlist, arguments.final, *arguments.lef]:
         if not Path(path).is_file():
             raise Failure(f"missing input {path}")
-    boxes, groups = read_def(arguments.def_file, lef_sizes(arguments.lef))
-    triplets, copy_cells = read_copies(arguments.netlist)
-    lines = []
-
-    # MEMBERS FROM SYNTHESIS
-    # A cell of a copy instance keeps its name through the layout. Cells that the
-    # layout adds are named after the instance that drives them, wherever their
-    # loads lie, so a copy's name alone does not make a member.
-    copy_of = {}
-    named = {}
-    prefixes = {}
-    for stem, copies in triplets.items():
-        for letter, instance in copies.items():
-            prefixes[instance + "/"] = (stem, letter)
-    for name in boxes:
-        if "/" in name:
-            head = name[:name.index("/") + 1]
-            if head in prefixes:
-                named[name] = prefixes[head]
-                if name in copy_cells[prefixes[head]]:
-                    copy_of[name] = prefixes[head]
-    members = defaultdict(list)
-    for name, key in copy_of.items():
-        members[key].append(name)
+    masters = read_lef(arguments.lef)
+    boxes = read_def(arguments.def_file, masters)
+    triplets, copy_of, synthesized = read_copies(arguments.netlist)
+    netlist = Netlist(arguments.final, masters)
+    for cell in netlist.master:
+        if cell not in boxes:
+            raise Failure(f"{cell} of {arguments.final} is not in {arguments.def_file}")
+    members, joined, common = cones(netlist, copy_of, synthesized)
     for stem, copies in triplets.items():
         for letter, instance in copies.items():
             if not members[stem, letter]:
-                raise Failure(f"no cells of {instance} in {arguments.def_file}")
-    synthesized = len(copy_of)
-
-    # MEMBERS BY GROUP
-    # Cells that the flow put in a copy's group belong to the copy whose name they
-    # carry, or else to the copy that drives them.
-    drivers, inputs, loads = read_connections(arguments.final) if arguments.final else ({}, {}, {})
-    group_letter = {}
-    for group, names in groups.items():
-        for name in names:
-            if name not in boxes:
-                raise Failure(f"group {group} names {name}, which is not a component")
-        letters = {copy_of[name][1] for name in names if name in copy_of}
-        if len(letters) > 1:
-            raise Failure(f"group {group} holds cells of copies {sorted(letters)}")
-        if letters:
-            group_letter[group] = letters.pop()
-    added = 0
-    unresolved = []
-    for group, names in sorted(groups.items()):
-        if group not in group_letter:
-            continue
-        letter = group_letter[group]
-        stems = {copy_of[name][0] for name in names if name in copy_of}
-        for name in names:
-            if name in copy_of:
-                continue
-            owner = named.get(name)
-            cell = name
-            seen = set()
-            while owner is None and cell in inputs and cell not in seen:
-                seen.add(cell)
-                driver = drivers.get(inputs[cell])
-                owner = copy_of.get(driver)
-                cell = driver
-            if owner and owner[1] == letter:
-                members[owner].append(name)
-                copy_of[name] = owner
-                added += 1
-            else:
-                # Without a driver in a copy the cell is counted in every triplet
-                # of its group, which can only lower the distances.
-                for stem in stems:
-                    members[stem, letter].append(name)
-                unresolved.append((group, name))
-    grouped = {name for names in groups.values() for name in names}
-    unassigned = defaultdict(list)
-    for name, key in named.items():
-        if name not in copy_of and name not in grouped:
-            unassigned[key].append(name)
+                raise Failure(f"no cells of {instance} in {arguments.final}")
+    lines = []
 
     # SPACING
+    added = sum(1 for cells in members.values() for cell in cells if cell not in synthesized)
+    total = sum(len(cells) for cells in members.values())
     lines.append(f"Copy spacing from {arguments.def_file}, least allowed {arguments.min:.2f} um")
-    lines.append(f"Members are the {synthesized} synthesized cells of the copy instances (voter, next-state logic")
-    lines.append(f"and flip-flops, so each flip-flop's fan-in up to the voters) and {added} cells that the flow")
-    lines.append("assigned to a copy's group.")
+    lines.append(f"Members are the {total} cells in the cones of the copies' flip-flops up to the voters and the")
+    lines.append(f"copies' input ports, {added} of them added by the layout (buffers, repair and hold cells).")
     lines.append("")
     lines.append(f"{'triplet':<28} {'cells a/b/c':>18} {'pair':>5} {'um':>8}  closest cells")
     overall = (np.inf, None)
     faults = 0
     summary = []
+    close = []
     for stem in sorted(triplets):
         counts = "/".join(str(len(members[stem, letter])) for letter in "abc")
         worst = np.inf
         for first, second in (("a", "b"), ("a", "c"), ("b", "c")):
-            one = members[stem, first]
-            other = members[stem, second]
-            gap, i, j = gaps([boxes[name][1] for name in one], [boxes[name][1] for name in other])
+            one = sorted(members[stem, first])
+            other = sorted(members[stem, second])
+            gap, i, j = gaps([boxes[name] for name in one], [boxes[name] for name in other])
             verdict = "" if gap >= arguments.min else "  TOO CLOSE"
             lines.append(f"{stem + '*':<28} {counts:>18} {first + '-' + second:>5} {gap:8.2f}  {one[i]}, {other[j]}{verdict}")
             if gap < arguments.min:
@@ -287,69 +363,63 @@ def main():
             if gap < overall[0]:
                 overall = (gap, f"{stem}* {first}-{second}")
         summary.append(f"{stem + '*':<28} {worst:8.2f}")
+        for letter in "abc":
+            cells = sorted(members[stem, letter])
+            others = [boxes[name] for other in "abc" if other != letter for name in members[stem, other]]
+            for cell, distance in zip(cells, nearest([boxes[name] for name in cells], others)):
+                if distance < arguments.min:
+                    close.append((distance, stem + letter, cell))
     lines.append("")
     lines.append("Smallest distance per triplet (um)")
     lines.extend(summary)
     lines.append(f"{'overall':<28} {overall[0]:8.2f}  ({overall[1]})")
 
-    # CELLS NOT ASSIGNED
-    # Cells named after a copy that the flow left out of its group, and cells that
-    # a copy drives in no group (repeaters on the wires from one copy's flip-flops
-    # to the other copies' voters), are listed apart and not judged.
+    # CELLS TOO CLOSE
     lines.append("")
-    lines.append(f"Group cells without a driver in a copy, counted in every triplet of their group: {len(unresolved)}"
-                 + (f" ({', '.join(name for _, name in unresolved[:3])})" if unresolved else ""))
-    if arguments.final:
-        for cell, net in inputs.items():
-            if cell in copy_of or cell in grouped or cell in named or cell not in boxes:
-                continue
-            driver = drivers.get(net)
-            seen = set()
-            while driver in inputs and driver not in copy_of and driver not in seen:
-                seen.add(driver)
-                driver = drivers.get(inputs[driver])
-            if driver in copy_of:
-                unassigned[copy_of[driver]].append(cell)
-    output_of = {cell: net for net, cell in drivers.items()}
+    lines.append(f"Cone cells closer than {arguments.min:.2f} um to another copy's cone: {len(close)}"
+                 + (f", {sum(1 for _, _, cell in close if cell not in synthesized)} of them added by the layout"
+                    if close else ""))
+    for distance, copy, cell in sorted(close)[:40]:
+        lines.append(f"  {distance:6.2f}  {copy:<28} {cell} ({netlist.master[cell]})")
+    if len(close) > 40:
+        lines.append(f"  ... {len(close) - 40} more")
 
-    def feeds_own_copy(cell, key):
-        # Whether a cell reaches a member of its own copy through buffers, so that
-        # it lies in that copy's fan-in
-        frontier = [cell]
-        seen = set()
-        while frontier:
-            cell = frontier.pop()
-            if cell in seen:
-                continue
-            seen.add(cell)
-            for load in loads.get(output_of.get(cell), ()):
-                if copy_of.get(load) == key:
-                    return True
-                if load in inputs and load not in copy_of:
-                    frontier.append(load)
-        return False
+    # CELLS IN TWO COPIES
+    lines.append("")
+    lines.append(f"Cells that join two copies: {len(joined)}")
+    for cell, reason in joined[:40]:
+        lines.append(f"  {cell} ({netlist.master[cell]}) {reason}")
 
-    lines.append("Cells not assigned to a copy (named after it but in no group"
-                 + (", or driven by it in no group)" if arguments.final else ")") + ", not judged:")
-    lines.append(f"{'copy':<28} {'cells':>6} {'in fan-in':>9} {'um':>8}  nearest to another copy")
-    close = 0
+    # CELLS OUTSIDE THE CONES
+    # Added cells that a copy drives but that lie in no copy's cone (buffers from
+    # the voters to untriplicated logic), and repeaters on an untriplicated input
+    # common to several copies, are listed and not judged.
+    member_of = {cell: key for key, cells in members.items() for cell in cells}
+    outside = defaultdict(list)
+    for cell in netlist.master:
+        if cell in member_of or cell in synthesized or cell in common:
+            continue
+        driven = {member_of[netlist.driver[net]] for net in netlist.traced(cell)
+                  if net in netlist.driver and netlist.driver[net] in member_of}
+        if len(driven) == 1:
+            outside[driven.pop()].append(cell)
+    lines.append("")
+    lines.append(f"Repeaters on untriplicated inputs common to several copies, not judged: {len(common)}")
+    lines.append("Added cells driven by a copy outside every cone, not judged:")
+    lines.append(f"{'copy':<28} {'cells':>6} {'um':>8}  nearest to another copy")
     for stem in sorted(triplets):
         for letter in "abc":
-            cells = unassigned[stem, letter]
+            cells = sorted(outside[stem, letter])
             if not cells:
                 continue
-            others = [boxes[name][1] for other in "abc" if other != letter for name in members[stem, other]]
-            inside = [cell for cell in cells if feeds_own_copy(cell, (stem, letter))]
-            gap, i, _ = gaps([boxes[name][1] for name in cells], others)
-            lines.append(f"{stem + letter:<28} {len(cells):>6} {len(inside):>9} {gap:8.2f}  {cells[i]}")
-            for cell in inside:
-                if gaps([boxes[cell][1]], others)[0] < arguments.min:
-                    close += 1
-    if arguments.final:
-        lines.append(f"Unassigned cells in a copy's fan-in closer than {arguments.min:.2f} um to another copy: {close}")
+            others = [boxes[name] for other in "abc" if other != letter for name in members[stem, other]]
+            gap, i, _ = gaps([boxes[name] for name in cells], others)
+            lines.append(f"{stem + letter:<28} {len(cells):>6} {gap:8.2f}  {cells[i]}")
+
     lines.append("")
-    if faults:
-        lines.append(f"triplet_spacing: FAIL, {faults} pairs of copies closer than {arguments.min:.2f} um")
+    if faults or joined:
+        lines.append(f"triplet_spacing: FAIL, {faults} pairs of copies closer than {arguments.min:.2f} um, "
+                     f"{len(joined)} cells that join two copies")
     else:
         lines.append(f"triplet_spacing: every pair of copies at least {arguments.min:.2f} um apart "
                      f"(smallest {overall[0]:.2f} um)")
@@ -358,7 +428,7 @@ def main():
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    return 1 if faults else 0
+    return 1 if faults or joined else 0
 
 
 if __name__ == "__main__":
