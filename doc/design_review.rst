@@ -33,7 +33,7 @@ First round
      - serious
      - Two multipliers take about 9,400 cycles against the 7,200 goal, and their code spectrum overruns a 3,500-cycle guard. A one-chip code generator cannot load the code in 256 cycles.
      - Sign-off build with three multipliers; guard minimum 3,500 (4,800 with two); four-chip code generator in the loader; a short guard skips the search and is reported.
-     - ``+test=guard`` (short guard); ``FIGURE search_cycles`` of the workload run
+     - ``+test=slots`` (guards of ``GUARD_MIN - 1`` and ``GUARD_MIN``); ``FIGURE search_cycles`` of ``+test=workload``
    * - R4
      - serious
      - A four-word table load takes about 21 core cycles, so a sequencer read in the middle sees a new range with an old Doppler, and the write-back can undo a load.
@@ -43,7 +43,7 @@ First round
      - serious
      - A reset of one domain cuts packets, and without framing the parser takes a held tail word as a header.
      - First-word flags on both links; receivers discard up to the next first word; parser and arbiter abort when the other domain resets.
-     - ``+test=reset_core`` and ``+test=reset_fabric``, each with an access in the first cycle after the reset
+     - ``+test=resets``: each reset alone with packets cut both ways and an access in the first cycle after it
    * - R6
      - serious
      - The spectrum-bank buses need 278 signals through an 80 um gap with about 199 usable tracks.
@@ -63,7 +63,7 @@ First round
      - minor
      - Index 512 is written one beat before index 2, so a search that replaces only on a greater metric keeps 512 on a tie.
      - The search compares metric and index, with the index formed from the write address and lane position.
-     - ``+test=ties``
+     - ``tie`` and ``tie_early`` cases in ``+test=workload`` and ``+test=slots``; all-zero window and odd lag in ``+test=edges``
    * - R10
      - minor
      - The SRAM read path has about 1.1 ns left once the scan flop's setup and derate are counted, not 1.4.
@@ -91,12 +91,12 @@ Second round
      - serious
      - With both transforms scaled by 1/2,048 and a product scaled by 1/128, a preamble at a quarter of full scale leaves a correlation peak of about 4 LSB, and a weak one rounds to zero, so rounding picks the lag.
      - Input widened left-justified, the code spectrum saturated into the low eight bits, and the product scaled by 1/4 instead of 1/128, rounded and saturated.
-     - Model tests on weak noisy bursts; ``+test=cases`` with the weak case
+     - Model tests on 30 weak noisy bursts; the weak case in ``+test=workload``
    * - S2
      - serious
      - A reset of one domain cleared the other domain's FIFO half asynchronously, so a word could change while the running side captured it.
      - No FIFO pointer is cleared by the other domain's reset. The half in reset stops, the running half empties the FIFO by moving its own pointer, and both are cleared only while both domains are in reset.
-     - ``+test=reset_core`` and ``+test=reset_fabric``
+     - ``+test=resets``; ``+test=testmode`` (reset pulses at every fabric phase)
    * - S3
      - serious
      - The packet parser was single, so one upset in its state could write the same false value into all three configuration copies.
@@ -111,9 +111,9 @@ Second round
      - minor
      - A time tag latched before the channel had aligned to the burst looked valid and gave the previous link's phase.
      - Every time tag carries the slot index and a tracking-valid flag latched with the phases.
-     - ``+test=strobes``
+     - ``+test=epoch``
    * - S6
      - serious
      - A core reset in the middle of a four-word record write left a mixed record that was later used as valid.
      - The core reset clears a valid bit for every schedule entry and link record; a complete load sets it, and the sequencer skips and reports any slot whose entry or record is not valid.
-     - ``+test=reset_core``
+     - ``+test=resets`` and ``+test=packets`` (valid bits after a core reset)
