@@ -89,7 +89,7 @@ $(FLOW_BUILD)/place.done: $(FLOW_BUILD)/floorplan.done $(FLOW_BUILD)/place.sha25
 	touch $@
 
 CTS_SETTINGS = flow/post_cts.tcl flow/tmr_regions.tcl flow/checks.tcl
-ROUTE_SETTINGS = flow/global_route.tcl flow/post_global_route.tcl
+ROUTE_SETTINGS = flow/global_route.tcl flow/post_global_route.tcl flow/port_buffers.tcl
 
 $(FLOW_BUILD)/cts.sha256: FORCE
 	$(call digest,$@,$(CTS_SETTINGS))

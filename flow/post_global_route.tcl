@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/port_buffers.tcl
+
 # TRIPLICATION REGIONS
 # Buffers of the repair at global route join their copy's region, and the cells
 # that move are routed again.
