@@ -117,3 +117,16 @@ Second round
      - A core reset in the middle of a four-word record write left a mixed record that was later used as valid.
      - The core reset clears a valid bit for every schedule entry and link record; a complete load sets it, and the sequencer skips and reports any slot whose entry or record is not valid.
      - ``+test=resets`` and ``+test=packets`` (valid bits after a core reset)
+
+Results
+-------
+
+Every bench run named above passes on the frozen RTL and on the synthesized and
+routed netlists (sign-off run ``004-second-signoff``). The schedule check passes for
+both multiplier counts. The cone check passes on the synthesized netlist, and the
+spacing report on the routed layout gives 11.34 um between copies. For R6, global
+routing showed 392 tracks over the derated capacity on 219 edges, all in the 80 um
+frame corridor on the east side and none in the gap between the transform-bank
+pairs; the router finished with no violations. For R11, the first synthesis gave
+50,902 cells with three multipliers and 48,730 with two, so the build has two.
+

@@ -194,8 +194,9 @@ picture: doc/layout.png doc/placement.png
 # The layout is built to GDS first. The project's own checks in SIGNOFF_CHECKS run
 # even when sign-off fails, and any failure fails the target.
 SIGNOFF_CHECKS ?= flow-checks own-checks
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
 
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff; status=$$?; \
 		for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 		exit $$status
