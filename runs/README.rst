@@ -49,3 +49,19 @@ followed.
      - 392 tracks on 219 edges over the derated capacity at global route; 0 router violations
      - 0 (extra rules off)
      - 894,336 cells; 54.3%
+   * - 004-second-signoff (48,992 cells)
+     - GDS and sign-off, 26 checks passed
+     - +0.109
+     - 0
+     - +0.037 (fast)
+     - 0 router violations
+     - 0 (extra rules off)
+     - 893,400 cells; 54.3%
+   * - 005-rtl-freeze
+     - synthesis and floorplan of the frozen RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 716,191 cells + 612,430 SRAM at synthesis; core 2,774,551
