@@ -28,8 +28,11 @@ foreach bterm [$block getBTerms] {
   if {[llength $loads] == 0} {
     continue
   }
-  set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$name"]
-  set inner [odb::dbNet_create $block "port_buffer_net_$name"]
+  # Bus brackets in a new name would read as a bit of another bus in the netlist
+  # and the parasitics, so they become underscores.
+  set plain [string map {[ _ ] {}} $name]
+  set buffer [odb::dbInst_create $block $port_buffer_master "port_buffer_$plain"]
+  set inner [odb::dbNet_create $block "port_buffer_net_$plain"]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $inner
