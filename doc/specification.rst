@@ -439,3 +439,20 @@ tracking channel and tagger sit west of the bank cluster beside the sample pins;
 frame bus has its own corridor along the east edge; ``u_link`` sits at the east edge
 beside the link pins. Signals use Metal1 to Metal5, the grid Metal1, Metal5 and
 TopMetal1.
+
+The sizes follow from the frozen RTL's synthesis: 716,191 um2 of standard cells and
+612,430 um2 of SRAM give, at 48%, a core of 1,799.04 by 1,542.24 um (aspect 1.17)
+in a die of 1,839.36 by 1,587.60 um. The core is wider than the SRAM rows need, and
+its height is shared as X1 120 um, X2 594 um and X3 353 um, with the west zone for
+the loader, tracking channel and tagger 406 um wide.
+
+- Macro halos are 40 um on every pin edge. The other edges get a 5 um placement ring,
+  because fill cells closer than that to an SRAM's array well break the well-spacing
+  rule NW.b1.
+- The core grid is Metal1 rails and TopMetal1 straps, with a Metal5 and TopMetal1
+  ring. Metal5 straps run only over the SRAMs, three pairs of 3 um at a 40 um pitch,
+  crossing their Metal4 supply pins and leaving about 85% of the Metal5 tracks
+  there free. Over the logic a Metal5 strap would block the rails' via stacks to
+  TopMetal1.
+- The frame bus's stage-one and stage-two registers are held by placement regions
+  within 300 um of their pins.
