@@ -1,7 +1,9 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at the slow corner with 5%
+One row for each run that decided something. ``signoff.csv`` holds the main
+figures of the last recorded sign-off; ``make signoff SIGNOFF_ARGS=--record`` writes
+it, and the sign-off command holds later runs to it. Timing is at the slow corner with 5%
 derates and the specification's uncertainty; before the clock tree it uses ideal
 clocks. Each record beside this table gives the reports, the diagnosis and what
 followed.
@@ -65,3 +67,11 @@ followed.
      - not routed
      - not run
      - 716,191 cells + 612,430 SRAM at synthesis; core 2,774,551
+   * - 006-clean-signoff (48,984 cells)
+     - GDS and sign-off from a clean checkout, 27 checks passed
+     - +0.189
+     - 0
+     - +0.034 (fast)
+     - 0 router violations
+     - 0 (extra rules off)
+     - 893,924 cells; 54.3%
