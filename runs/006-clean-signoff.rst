@@ -18,11 +18,11 @@ the main figures in ``runs/signoff.csv``.
    SIGNOFF FAIL ranging_modem (not signed off): 27 passed; failed: record;
          open: mutants, goals
 
-The only failure was the pending row for the record, which this run wrote; the row
-is now removed, so the same state gives SIGNOFF OPEN with the search goal and the
-mutants open. Both ports checks that failed in run 004 pass: the port buffers
-(``electrical``) and their parasitics, after the buffers lost the bus brackets from
-their names.
+The only failure was the pending row for the record, which this run wrote. The row
+is now removed, and the same state should then give SIGNOFF OPEN with the search
+goal and the mutants open; that whole run was not repeated. The port check that
+failed in run 004 passes (``electrical``), and so do the parasitics of the port
+nets once the added buffers lost the bus brackets from their names.
 
 .. list-table::
    :header-rows: 1
