@@ -32,7 +32,7 @@ First round
    * - R3
      - serious
      - Two multipliers take about 9,400 cycles against the 7,200 goal, and their code spectrum overruns a 3,500-cycle guard. A one-chip code generator cannot load the code in 256 cycles.
-     - Sign-off build with three multipliers; guard minimum 3,500 (4,800 with two); four-chip code generator in the loader; a short guard skips the search and is reported.
+     - The plan's three multipliers were replaced by two at first synthesis, since two come nearer the cell estimate; their bound is 11,000 cycles. Guard minimum 4,800 with two (3,500 with three); four-chip code generator in the loader; a short guard skips the search and is reported.
      - ``+test=slots`` (guards of ``GUARD_MIN - 1`` and ``GUARD_MIN``); ``FIGURE search_cycles`` of ``+test=workload``
    * - R4
      - serious

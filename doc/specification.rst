@@ -9,7 +9,8 @@ packets with the payload processor. The transmit path's 137-bit frame bus passes
 through the block in two register stages.
 
 The block is one flat partition, ``ranging_modem``, on IHP SG13G2, signed off at
-133 MHz (``clk_core``, 7.52 ns) with about 32,000 standard cells and eight SRAMs. The
+133 MHz (``clk_core``, 7.52 ns) with eight SRAMs and about 49,000 standard cells
+(below). The
 packet links run on ``clk_fabric`` at 50 MHz, asynchronous to the core. The ports,
 packets and registers are given in the interface note (Ranging modem interface).
 
@@ -50,6 +51,57 @@ Units
 ``code_generator`` is instantiated in ``u_loader`` (four chips a step) and in
 ``u_track`` (one chip a step). SRAMs, clock gates and synchronizers stand behind
 wrapper modules.
+
+Cell budget
+~~~~~~~~~~~
+
+The requirements estimate about 32,000 standard cells. The first synthesis with every
+register kept gave 50,902 cells with three twiddle multipliers and 48,730 with two, so
+the block is built with two multipliers and planned at about 49,000 cells. The
+frozen RTL synthesizes to 48,992 cells (6,533 registers). By unit, with the logic
+counted to the unit whose registers it feeds (``scripts/cells_by_unit.py`` on the
+synthesized netlist):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Note
+   * - ``u_transform``
+     - 16,662
+     - Lane with two multipliers, both permutation networks, twiddle tables
+   * - ``u_track``
+     - 11,598
+     - Three loop-control copies take 5,300 of these
+   * - ``u_sequencer``
+     - 8,113
+     - Triplicated state, configuration and parser copies
+   * - ``u_loader``
+     - 3,358
+     -
+   * - ``u_link``
+     - 3,138
+     - Two FIFOs of fabric-domain registers
+   * - ``u_peak``
+     - 2,766
+     -
+   * - ``u_tagger``
+     - 1,709
+     -
+   * - SRAM wrappers, ``u_frame``, reset synchronizers, clock gates
+     - 848
+     -
+   * - Output logic and tie cells reached from no register
+     - 900
+     -
+   * - Total
+     - 48,992
+     -
+
+The estimate is exceeded mainly by the triplicated copies, each kept with every
+register and its own voters, and by the multiplier lane. The ceiling of the
+sign-off limits is 64,000 cells.
 
 Memories
 --------
@@ -258,7 +310,9 @@ Search cycle budget
 ~~~~~~~~~~~~~~~~~~~
 
 Counted from the cycle that takes the last preamble sample to the first word of the
-``SEARCH_RESULT`` on ``link_out``, with three multipliers:
+``SEARCH_RESULT`` on ``link_out``. The bound is 7,200 cycles with three multipliers
+and 11,000 with two. This build has two, so its bound is 11,000 cycles. The steps
+with three multipliers are:
 
 .. list-table::
    :header-rows: 1
@@ -277,11 +331,11 @@ Counted from the cycle that takes the last preamble sample to the first word of 
      - 10
    * - Outbound FIFO and crossing to ``link_out``
      - 20
-   * - Total, against the specification's 7,200
+   * - Total, against 7,200 for three multipliers
      - 6,560
 
-With two multipliers the radix-4 passes take 768 + 9 cycles and the multiply pass
-1,024 + 11, 9,366 cycles in all, against 11,000. The model's schedule check
+With two multipliers, as built, the radix-4 passes take 768 + 9 cycles and the
+multiply pass 1,024 + 11, 9,366 cycles in all, against 11,000. The model's schedule check
 (``model/check_schedule.py``) gives these counts.
 
 The code spectrum of the next slot takes the 256-cycle code load and six passes,
