@@ -57,3 +57,50 @@ equiv: place
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# ECO
+# Hold repair in the ECO pads only the ends under the margin, not those near it.
+ECO_HOLD_ARGS = -hold_missed_only
+
+# HAND-OFF VIEWS
+# Writers of the hand-off views run with at most four threads.
+PNR_VIEWS_RUN = $(PNR) -threads 4 -exit
+
+# The hand-off netlist against the RTL, with the job of `equiv`: the scan outputs are
+# made internal in a copy of the netlist and taken off the reference, and scan_en is
+# held at 0. Only a proof passes.
+VIEWS_EQUIV_NETLIST ?= build/views/ranging_modem.v
+VIEWS_EQUIV_DIR ?= build/handoff-work/equiv
+
+.PHONY: views-equiv
+views-equiv:
+	@test -f $(VIEWS_EQUIV_NETLIST) || { echo "views-equiv: missing $(VIEWS_EQUIV_NETLIST)"; exit 1; }
+	rm -rf $(VIEWS_EQUIV_DIR) && mkdir -p $(VIEWS_EQUIV_DIR)/in
+	python3 scripts/remove_ports.py --top $(EQUIV_TOP) --port scan_out $(VIEWS_EQUIV_NETLIST) $(VIEWS_EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_STAGES) $(VIEWS_EQUIV_DIR)/in/stages
+	$(SYNTH) ref --top $(EQUIV_TOP) $(foreach l,$(EQUIV_LIBS),--lib $(l)) --remove-port scan_out \
+		--findings $(VIEWS_EQUIV_DIR)/in/ref.findings -o $(VIEWS_EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+		> $(VIEWS_EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(VIEWS_EQUIV_DIR)/ref.log; exit 1)
+	printf '%s\n' \
+		"input_paths:" \
+		"  - ['in/ref.v', 'in/ref.v.boxes']" \
+		"  - ['in/net.v', 'in/ref.v.boxes']" \
+		"verilog_design1_top: '$(EQUIV_TOP)'" \
+		"verilog_design2_top: '$(EQUIV_TOP)'" \
+		"liberty_files: [$(subst $(space),$(comma)$(space),$(foreach l,$(EQUIV_LIBS),'$(l)'))]" \
+		"mode: replace" \
+		"golden_x: free" \
+		"coarse_cells: true" \
+		"clock: ['clk_core', 'clk_fabric']" \
+		"control_rule: off" \
+		"constants: {scan_en: 0}" \
+		"hints: ['in/stages']" \
+		"budget_wall_s: 1800" \
+		"threads: 4" \
+		> $(VIEWS_EQUIV_DIR)/job.yaml
+	@cd $$(realpath $(VIEWS_EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+		grep -h "Verdict" equiv.log; \
+		if [ $$status -eq 0 ]; then echo "views-equiv: $(VIEWS_EQUIV_NETLIST) is equivalent to the RTL"; \
+		elif grep -q "NOT-EQUIVALENT" equiv.log; then echo "views-equiv: $(VIEWS_EQUIV_NETLIST) is not equivalent to the RTL"; \
+		else echo "views-equiv: no proof for $(VIEWS_EQUIV_NETLIST) (exit $$status, see $(VIEWS_EQUIV_DIR)/equiv.log)"; fi; \
+		test $$status -eq 0
