@@ -1,0 +1,6 @@
+create_clock -name clk_core -period 7.52 [get_ports clk_core]
+create_clock -name clk_fabric -period 20.0 [get_ports clk_fabric]
+set_input_delay -clock clk_core 3.8 [get_ports {frame_in[*]}]
+set_output_delay -clock clk_core 3.4 [get_ports {frame_out[*]}]
+set_output_delay -clock clk_fabric 9.0 [get_ports link_in_ready]
+set_max_delay 7.52 -ignore_clock_latency -from [get_ports rst_fabric_n]

@@ -1,0 +1,16 @@
+module case_top (clk_core, clk_fabric, rst_fabric_n, frame_in, frame_out, link_in_ready);
+  input clk_core;
+  input clk_fabric;
+  input rst_fabric_n;
+  input [1:0] frame_in;
+  output [1:0] frame_out;
+  output link_in_ready;
+  ranging_modem u_block (
+    .clk_core(clk_core),
+    .clk_fabric(clk_fabric),
+    .rst_fabric_n(rst_fabric_n),
+    .frame_in(frame_in),
+    .frame_out(frame_out),
+    .link_in_ready(link_in_ready)
+  );
+endmodule
