@@ -5,6 +5,9 @@ SIGNOFF_CONFIG = signoff/ranging_modem.toml
 include tools/flow.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/eco.mk
+include flow/views.mk
+include flow/handoff.mk
 
 .PHONY: all ci model-check bench function
 

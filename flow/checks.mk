@@ -3,8 +3,8 @@ include tools/sim.mk
 CHECKS_BUILD ?= build/checks
 REPORTS ?= build/reports
 OPENROAD ?= openroad
-ROUTED_NETLIST = $(ORFS_RESULTS)/6_final.v
-ROUTED_DEF = $(ORFS_RESULTS)/6_final.def
+ROUTED_NETLIST = $(FINAL_RESULTS)/6_final.v
+ROUTED_DEF = $(FINAL_RESULTS)/6_final.def
 KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CELL_MODELS = --cells $(KIT_MODELS)/sg13g2_stdcell.v --primitives $(KIT_MODELS)/sg13g2_udp.v
 SRAM_MODELS = $(foreach m,$(SRAMS),--model tb/models/$(m).v)
@@ -59,7 +59,7 @@ clock-report:
 	@for corner in slow fast; do \
 		case $$corner in slow) extracted=$(SIGNOFF_SPEF_slow);; fast) extracted=$(SIGNOFF_SPEF_fast);; esac; \
 		if [ -f $$extracted ] && [ $$extracted -nt $(ROUTED_DEF) ]; then source=$$extracted; \
-		elif [ -f $(ORFS_RESULTS)/6_final.spef ]; then source=$(ORFS_RESULTS)/6_final.spef; else source=""; fi; \
+		elif [ -f $(FINAL_RESULTS)/6_final.spef ]; then source=$(FINAL_RESULTS)/6_final.spef; else source=""; fi; \
 		spef=""; \
 		if [ -n "$$source" ]; then spef=$(CLOCK_BUILD)/$$corner.spef; sed '/^\*DIVIDER/!s#/#__#g' $$source > $$spef; fi; \
 		echo "clock report, $$corner corner, parasitics $${source:-estimated}"; \

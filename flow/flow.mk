@@ -8,6 +8,8 @@ SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 
 ORFS_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/ranging_modem/base
+# The routed design after the ECO stage, which sign-off and the hand-off views take
+FINAL_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/ranging_modem/eco
 ORFS_LOGS = $(FLOW_BUILD)/logs/ihp-sg13g2/ranging_modem/base
 ORFS_REPORTS = $(FLOW_BUILD)/reports/ihp-sg13g2/ranging_modem/base
 ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -180,8 +182,8 @@ stage-timing: $(FLOW_BUILD)/final.done flow/report_stage.tcl
 	@for stage in 4_cts 5_1_grt 6_final; do echo "== $$stage"; cat $(FLOW_BUILD)/$${stage}_timing.txt; done
 
 # PICTURE OF THE ROUTED LAYOUT
-doc/layout.png: $(FLOW_BUILD)/final.done scripts/layout_picture.py
-	klayout -zz -r scripts/layout_picture.py -rd gds=$(ORFS_RESULTS)/6_final.gds -rd out=$@ -rd width=720
+doc/layout.png: $(FLOW_BUILD)/eco.done scripts/layout_picture.py
+	python3 scripts/layout_picture.py --def $(FINAL_RESULTS)/6_final.def $(foreach l,$(FLOORPLAN_LEFS),--lef $(l)) --out $@ --width 720
 
 # The placed design is drawn by OpenROAD, which reads the DEF (not the database)
 doc/placement.png: $(FLOW_BUILD)/placed.def flow/placed_picture.tcl
@@ -196,7 +198,7 @@ picture: doc/layout.png doc/placement.png
 SIGNOFF_CHECKS ?= flow-checks own-checks
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 
-signoff: final
+signoff: eco
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff; status=$$?; \
 		for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 		exit $$status

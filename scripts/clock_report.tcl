@@ -5,6 +5,7 @@ set macros {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_I
 set corner $::env(CORNER)
 set libraries [dict create \
   slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib _slow_1p08V_125C.lib] \
+  typ [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib _typ_1p20V_25C.lib] \
   fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib _fast_1p32V_m55C.lib]]
 if {![dict exists $libraries $corner]} {
   puts "clock_report: unknown corner '$corner'"

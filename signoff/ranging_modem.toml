@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/ranging_modem.v"
-def = "build/flow/results/ihp-sg13g2/ranging_modem/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/ranging_modem/base/6_final.gds"
+def = "build/flow/results/ihp-sg13g2/ranging_modem/eco/6_final.def"
+gds = "build/flow/results/ihp-sg13g2/ranging_modem/eco/6_final.gds"
 
 [[mode]]
 name = "func"
