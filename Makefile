@@ -8,6 +8,7 @@ include flow/checks.mk
 include flow/eco.mk
 include flow/views.mk
 include flow/handoff.mk
+include flow/mutant_proofs.mk
 
 .PHONY: all ci model-check bench function
 
