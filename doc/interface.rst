@@ -263,6 +263,90 @@ a tag that finds it full is dropped, and the epoch count of the next tag shows t
 gap. The search result and read data queues stall the sequencer and the parser when
 full, so no result or reply is ever lost.
 
+Read replies
+~~~~~~~~~~~~
+
+A read is answered with a fixed latency, counted in ``clk_core`` cycles from the core
+edge at which the parser takes the request's header to the edge at which the
+``READ_DATA`` header enters the outbound FIFO. It grows only by the waits given below,
+for the table, the reply buffer and the outbound path. Core edges are numbered here,
+and cycle ``n`` is the core cycle that starts at edge ``n``. The parser asks for the
+table in the cycle that starts at the edge that took the header (cycle ``T``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Table
+     - Cycles with the table granted in cycle ``T``
+   * - ``CONFIG_READ``
+     - none
+     - 3
+   * - ``SCHEDULE_READ``
+     - schedule
+     - 6
+   * - ``LINK_READ``
+     - link
+     - 9
+
+The parser is granted the table in the first cycle, from cycle ``T`` on, in which the
+sequencer does not ask for that table and no access is using it, and every cycle of
+waiting adds one cycle to the latency. An access uses its table in the cycles after the
+one in which it is granted: one cycle for a schedule entry, four for a link record (a
+read or a load) and one for the write-back. The sequencer asks for the schedule entry at
+each slot start, for the record once the entry has arrived, and for the write-back at
+the end of the slot. It keeps asking until it is granted, and it wins a cycle in which
+both ask.
+
+A run start is the case that can be seen from the ports. When a ``CONFIG_WRITE`` sets
+``run`` while the sequencer is idle, and the parser takes its payload word at edge
+``P``, the sequencer asks for the schedule entry in cycle ``P+1`` and uses the table in
+cycle ``P+2``. A schedule read taken at edge ``P+1`` or ``P+2`` is therefore granted in
+cycle ``P+3``. If the entry is valid, the sequencer asks for the record in cycle
+``P+5`` and uses the link table in cycles ``P+6`` to ``P+9``, so a link read taken at an
+edge from ``P+5`` to ``P+9`` is granted in cycle ``P+10``.
+
+The parser takes at most one word a cycle, in order. After the last word of a packet it
+takes the next word from the edge given below, where ``X`` is the edge that took that
+last word and ``G`` the cycle in which the table was granted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet
+     - Next word taken from edge
+   * - ``CONFIG_WRITE``, a header of unknown type, a stray word
+     - ``X+1``
+   * - ``CONFIG_READ``
+     - ``X+2``
+   * - ``SCHEDULE_WRITE``
+     - ``G+3``
+   * - ``SCHEDULE_READ``
+     - ``G+5``
+   * - ``LINK_WRITE``
+     - ``G+6``
+   * - ``LINK_READ``
+     - ``G+8``
+
+A reply also waits while the reply buffer holds an earlier reply that has not yet
+entered the outbound FIFO, and behind the packets that go ahead of it in the outbound
+order. The payload words of a ``SCHEDULE_WRITE`` or ``LINK_WRITE`` wait in the same way,
+because they share that buffer.
+
+Both crossings add a fixed number of edges. A word taken on ``link_in`` at a
+``clk_fabric`` edge reaches the parser at the third ``clk_core`` edge after it, and the
+parser takes it there if it is free. A word that enters the outbound FIFO at a core edge
+is loaded into the ``link_out`` register, and ``link_out_valid`` rises, at the third
+``clk_fabric`` edge after it, unless words ahead of it are still in the FIFO or the
+register holds a word that is not taken at that edge. Each crossing goes through a
+two-stage synchronizer, so in silicon it can take one more edge of the receiving clock
+when the two clock edges nearly meet. A simulation without timing never shows that.
+
+For example, a ``SCHEDULE_READ`` taken on ``link_in`` at fabric edge ``F``, with the
+parser, the table and the outbound path idle, is taken by the parser at the third core
+edge after ``F``, call it ``T``. Its reply enters the FIFO at edge ``T+6``, and
+``link_out_valid`` rises at the third fabric edge after edge ``T+6``.
+
 Configuration registers
 -----------------------
 
@@ -392,6 +476,8 @@ Requests that meet
      - The slot keeps the entry it read; the new one is used when that slot next comes round
    * - A read request and a write to the same entry
      - They are served in arrival order
+   * - A read request and the sequencer's access to the same table
+     - The sequencer goes first; the read waits as given under Read replies
    * - A time tag and a search result ready in the same cycle
      - The time tag is sent first
    * - An epoch strobe during a search, a guard or in idle
@@ -441,7 +527,7 @@ With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins 
 directly, and every SRAM enable is held low, so shifting never writes a table or a
 bank. A reset in test mode clears what it clears in functional mode, at once, and
 a pulse shorter than a clock period is enough. Packets are still parsed in test mode,
-but their table writes leave the SRAMs unchanged. A reply to a read request has no
-bound on its latency beyond the outbound order. With ``scan_en`` high every clock gate is open. Eight scan chains run from
+but their table writes leave the SRAMs unchanged. Read requests are answered with the
+latency given under Read replies. With ``scan_en`` high every clock gate is open. Eight scan chains run from
 ``scan_in[k]`` to ``scan_out[k]``; chain 7 holds the flip-flops clocked by
 ``clk_fabric`` and chains 0 to 6 those clocked by ``clk_core``.
