@@ -154,10 +154,22 @@ foreach inst [concat [dict get $flops clk_core] [dict get $flops clk_fabric]] {
   if {![string match {*.stage1$*} [$inst getName]]} {
     continue
   }
+  # Placement may buffer the wire between the two stages
   set found {}
-  foreach load [[[$inst findITerm Q] getNet] getITerms] {
-    if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [[[$load getInst] getMaster] getName]]} {
-      lappend found [$load getInst]
+  set nets [list [[$inst findITerm Q] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set master [[$load getInst] getMaster]
+      if {[[$load getMTerm] getName] eq "D" && [string match sg13g2_sdf* [$master getName]]} {
+        lappend found [$load getInst]
+      } elseif {[string match sg13g2_buf_* [$master getName]]} {
+        lappend nets [[[$load getInst] findITerm X] getNet]
+      }
     }
   }
   if {[llength $found] != 1} {

@@ -22,6 +22,10 @@ if {$first_run} {
   }
 }
 
+if {![info exists ::tmr_split_count]} {
+  set ::tmr_split_count 0
+}
+
 proc synthesized {inst} {
   return [expr {[odb::dbBoolProperty_find $inst synthesized] ne "NULL"}]
 }
@@ -227,6 +231,76 @@ dict for {inst_name keys} $reached {
   }
 }
 
+# SPLIT BUFFERS
+# Repair can put one buffer or inverter on a copy's net that also drives logic
+# far outside the copy. Drawn into the copy's band it would leave those loads at
+# the end of a long wire, so such a cell is split: a clone at its place takes the
+# loads outside the copy, and only the copy's share moves into the band.
+set inside [dict create]
+foreach name [concat [dict keys $copy_of] [dict keys $owner]] {
+  dict set inside $name 1
+}
+set split 0
+dict for {inst_name region_name} $owner {
+  set inst [$block findInst $inst_name]
+  if {![single_stage $inst]} {
+    continue
+  }
+  set input NULL
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set input $iterm
+    }
+  }
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set outside {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set next [$load getInst]
+    if {[dict exists $inside [$next getName]]} {
+      continue
+    }
+    if {[single_stage $next] && [llength [tree_within $next $inside]]} {
+      continue
+    }
+    lappend outside $load
+  }
+  if {![llength $outside]} {
+    continue
+  }
+  while {[$block findInst "tmr_split_$::tmr_split_count"] ne "NULL"} {
+    incr ::tmr_split_count
+  }
+  set clone [odb::dbInst_create $block [$inst getMaster] "tmr_split_$::tmr_split_count"]
+  set clone_net [odb::dbNet_create $block "tmr_split_net_$::tmr_split_count"]
+  $clone_net setSigType SIGNAL
+  $clone setOrient [$inst getOrient]
+  $clone setLocation {*}[$inst getLocation]
+  $clone setPlacementStatus PLACED
+  [$clone findITerm [[$input getMTerm] getName]] connect [$input getNet]
+  [$clone findITerm [[$output getMTerm] getName]] connect $clone_net
+  foreach load $outside {
+    $load disconnect
+    $load connect $clone_net
+  }
+  incr split
+}
+if {$split} {
+  global_connect
+}
+puts "triplication regions: $split cells split from the loads outside their copy"
+
 # REGIONS
 set assigned 0
 foreach entry $plan_regions {
@@ -248,6 +322,18 @@ foreach entry $plan_regions {
   dict for {inst_name key} $copy_of {
     if {[dict get $region_of [join $key " "]] eq $name} {
       dict set members $inst_name [$block findInst $inst_name]
+    }
+  }
+
+  # Each copy's reset synchronizer sits in the copy's west bands, next to the
+  # reset pin and to the corner where the west zone meets X3. Placed freely it lay
+  # 600 um from the west bands, and the repeaters on its reset net, which belong
+  # to the copy, were then drawn into the bands and left the net unbuffered.
+  if {[regexp {^tmr_west_([abc])$} $name -> copy]} {
+    foreach inst [$block getInsts] {
+      if {[string match "u_tmr_reset_sync_$copy.*" [$inst getName]]} {
+        dict set members [$inst getName] $inst
+      }
     }
   }
   if {![dict size $members]} {
@@ -295,6 +381,32 @@ foreach entry $plan_regions {
     $group addInst $inst
   }
   puts "triplication region $name: [dict size $members] cells ($added added in the cones) in [llength $boxes] bands"
+
+  # Members placed far from their bands, which the next legalization moves
+  set far {}
+  dict for {inst_name inst} $members {
+    if {[$inst getPlacementStatus] eq "NONE" || [$inst getPlacementStatus] eq "UNPLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set nearest {}
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      set dx [expr {max(0.0, $bx0 - double($x) / $dbu, double($x) / $dbu - $bx1)}]
+      set dy [expr {max(0.0, $by0 - double($y) / $dbu, double($y) / $dbu - $by1)}]
+      lappend nearest [expr {$dx + $dy}]
+    }
+    set distance [tcl::mathfunc::min {*}$nearest]
+    if {$distance > 50.0} {
+      lappend far [list $distance $inst_name [[$inst getMaster] getName]]
+    }
+  }
+  foreach entry [lrange [lsort -real -decreasing -index 0 $far] 0 4] {
+    puts [format "  %.0f um from the bands: %s (%s)" {*}$entry]
+  }
+  if {[llength $far]} {
+    puts "triplication region $name: [llength $far] members more than 50 um from the bands"
+  }
   incr assigned [dict size $members]
 }
 puts "triplication regions: $assigned cells assigned, $faults cells that join two copies"
