@@ -35,6 +35,9 @@ export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/tmr_regions.tcl
+# The frame registers are placed once the rows are cut around the SRAMs: a row that
+# holds a placed cell is not cut, and its rail would cross the SRAM
+export POST_TAPCELL_TCL = $(FLOW_DIR)/frame_regions.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/check_floorplan.tcl
 
@@ -52,14 +55,19 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/tmr_regions.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_placed.tcl
 
 # CLOCK TREE AND REPAIR
-# The cells' fanout limit of 8 binds the clock tree too
+# The cells' fanout limit of 8 binds the clock tree too. The tree is built from
+# buf_4, buf_8 and buf_16 only, and without a distance between buffers, which
+# the tree builder rounds up to 40 rows and then repeats along every branch.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-# Hold into the SRAMs needs the wider margin
-export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+# Hold into the SRAMs needs the wider margin: at 0.1 the sign-off's extraction read
+# 0.02 ns at an SRAM data pin at the fast corner
+export HOLD_SLACK_MARGIN = 0.15
+# The flow's extraction reads setup 0.07 to 0.1 ns better than sign-off's, so the
+# repairs aim 0.2 ns past zero
+export SETUP_SLACK_MARGIN = 0.2
 export TNS_END_PERCENT = 100
 
 # ROUTING

@@ -12,16 +12,18 @@ MAX_ASPECT = 1.25
 DIE_MARGIN = 20.0                     # ring and pins between core and die
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
+GCELL = 7.2                           # the global router's grid, 15 sites from the die origin
 
 # Tiers of the plan, top to bottom
 CHANNEL_X1 = 120.0
 CHANNEL_X2 = 420.0
 CHANNEL_X3 = 250.0
 SBANK_GAP = 60.0                      # least gap between the spectrum banks
-TBANK_GAP = 120.0                     # vertical channel between the transform bank pairs
+TBANK_GAP = 140.0                     # vertical channel between the transform bank pairs
 BOTTOM_GAP = 60.0                     # between the schedule and the link table
 FRAME_CORRIDOR_TOP = 170.0            # east corridor beside the top and bottom rows
-FRAME_CORRIDOR = 80.0                 # east corridor beside the transform banks
+FRAME_CORRIDOR = 100.0                # east corridor beside the transform banks
+WEST_COLUMN = 40.0                    # free column between the west bands and the banks
 PIN_HALO = 40.0                       # keep-out where macro pins face a channel
 
 # Interleaved triplication rows: two rows per copy, three free rows after each
@@ -153,8 +155,12 @@ def main():
     places["u_sbank0"] = (0.0, sbank_y, "R0")
     places["u_sbank1"] = (sbank1_x, sbank_y, "R0")
 
-    tbank_right_x = snap(width - FRAME_CORRIDOR - tbank_width, SITE_WIDTH)
-    tbank_left_x = snap(tbank_right_x - TBANK_GAP - tbank_width, SITE_WIDTH)
+    # The transform banks' east and west edges lie on the global router's grid (the
+    # east edge within a site of it), so that no gcell beside them is left as a
+    # sliver with a few tracks.
+    margin_x = snap_up(DIE_MARGIN, SITE_WIDTH)
+    tbank_right_x = snap(snap(margin_x + width - FRAME_CORRIDOR, GCELL) - margin_x - tbank_width, SITE_WIDTH)
+    tbank_left_x = snap(margin_x + tbank_right_x - TBANK_GAP - tbank_width, GCELL) - margin_x
     places["u_tbank0"] = (tbank_left_x, tbank_high_y, "R0")
     places["u_tbank1"] = (tbank_right_x, tbank_high_y, "R0")
     places["u_tbank2"] = (tbank_left_x, tbank_low_y, "MX")
@@ -181,7 +187,9 @@ def main():
     # TRIPLICATION ZONES
     # Loop control sits in the west zone beside the tracking channel, sequencer and
     # configuration copies in X3.
-    west_right = tbank_left_x - 10.0
+    # The copies' bands stop 40 um short of the bank column, which leaves a free
+    # column for the wires between the west zone and X3.
+    west_right = tbank_left_x - WEST_COLUMN
     x3_low = macro_height + PIN_HALO
     x3_high = tbank_low_y
     zones = {

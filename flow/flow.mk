@@ -108,6 +108,8 @@ $(FLOW_BUILD)/cts.done: $(FLOW_BUILD)/place.done $(FLOW_BUILD)/cts.sha256
 # Each stage keeps its database, so a changed setting restarts from its own stage.
 $(FLOW_BUILD)/grt.done: $(FLOW_BUILD)/cts.done $(FLOW_BUILD)/route.sha256
 	$(ORFS) clean_route
+	@# the router writes a congestion report only where routes overflow
+	rm -f $(ORFS_REPORTS)/congestion*.rpt
 	$(ORFS) grt
 	touch $@
 
@@ -195,7 +197,7 @@ picture: doc/layout.png doc/placement.png
 # SIGN-OFF
 # The layout is built to GDS first. The project's own checks in SIGNOFF_CHECKS run
 # even when sign-off fails, and any failure fails the target.
-SIGNOFF_CHECKS ?= flow-checks own-checks
+SIGNOFF_CHECKS ?= flow-checks own-checks mutant-proofs
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 
 signoff: eco

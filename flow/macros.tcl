@@ -55,4 +55,74 @@ foreach owner [dict keys $placed] {
   odb::dbBlockage_create $block $x0 [$box yMin] [$box xMin] [$box yMax]
   odb::dbBlockage_create $block [$box xMax] [$box yMin] $x1 [$box yMax]
 }
-source $::env(FLOW_DIR)/frame_regions.tcl
+# CHANNELS BETWEEN SRAMS
+# Soft blockages keep global placement out of the channels between the SRAMs of a
+# row and out of the east corridor beside the transform banks. Cells placed there
+# took the vertical tracks at the channels' mouths, which then overflowed; repair
+# and legalization may still put buffers in them.
+set reach [expr {round(($plan_corridor + 10.0) * $dbu)}]
+set spans {}
+foreach owner [dict keys $placed] {
+  set box [[$block findInst [dict get $placed $owner]] getBBox]
+  set y0 [$box yMin]
+  set y1 [$box yMax]
+  if {[dict exists $plan_keepouts $owner]} {
+    lassign [dict get $plan_keepouts $owner] kx0 ky0 kx1 ky1
+    set y0 [expr {min($y0, round($ky0 * $dbu))}]
+    set y1 [expr {max($y1, round($ky1 * $dbu))}]
+  }
+  lappend spans [list $owner [$box xMin] [$box xMax] $y0 $y1]
+}
+set channels 0
+foreach left $spans {
+  lassign $left left_owner lx0 lx1 ly0 ly1
+  foreach right $spans {
+    lassign $right right_owner rx0 rx1 ry0 ry1
+    if {$rx0 <= $lx1 || $ry0 >= $ly1 || $ry1 <= $ly0} {
+      continue
+    }
+    set between 0
+    foreach other $spans {
+      lassign $other other_owner ox0 ox1
+      if {$ox0 >= $lx1 && $ox1 <= $rx0} {
+        set between 1
+      }
+    }
+    if {$between || $rx0 - $lx1 > round(200.0 * $dbu)} {
+      continue
+    }
+    set blockage [odb::dbBlockage_create $block [expr {$lx1 + $ring}] [expr {max($ly0, $ry0)}] \
+      [expr {$rx0 - $ring}] [expr {min($ly1, $ry1)}]]
+    $blockage setSoft
+    incr channels
+    puts "channel between $left_owner and $right_owner kept free of placement"
+  }
+  if {[$core xMax] - $lx1 <= $reach && [$core xMax] - $lx1 > $ring} {
+    set blockage [odb::dbBlockage_create $block [expr {$lx1 + $ring}] $ly0 [$core xMax] $ly1]
+    $blockage setSoft
+    incr channels
+    puts "corridor beside $left_owner kept free of placement"
+  }
+}
+
+# The free column between the west triplication bands and the transform banks
+# carries the wires between the west zone and X3.
+set west_right 0
+foreach entry $plan_regions {
+  lassign $entry name letter prefixes boxes
+  if {[string match tmr_west_* $name]} {
+    foreach box $boxes {
+      set west_right [expr {max($west_right, round([lindex $box 2] * $dbu))}]
+    }
+  }
+}
+foreach span $spans {
+  lassign $span owner x0 x1 y0 y1
+  if {[string match u_tbank* $owner] && $x0 > $west_right + $ring && $x0 - $west_right <= round(50.0 * $dbu)} {
+    set blockage [odb::dbBlockage_create $block $west_right $y0 [expr {$x0 - $ring}] $y1]
+    $blockage setSoft
+    incr channels
+    puts "column west of $owner kept free of placement"
+  }
+}
+

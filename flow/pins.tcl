@@ -10,7 +10,13 @@ proc port_names {patterns} {
 }
 
 # WEST: SAMPLE STREAM, STROBE, CORE CLOCK AND RESET
-set_io_pin_constraint -region left:* -pin_names [port_names {sample_data[*] sample_valid epoch_strobe clk_core rst_core_n}]
+set_io_pin_constraint -region left:* -pin_names [port_names {sample_data[*] sample_valid epoch_strobe rst_core_n}]
+
+# The core clock enters at the middle of the west edge, which keeps the tree's
+# longest branch, to the east corners, short.
+set clock_middle [expr {($die_y0 + $die_y1) / 2.0}]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$clock_middle - 10.0}] [expr {$clock_middle + 10.0}]] \
+  -pin_names [port_names {clk_core}]
 
 # EAST: PACKET LINKS, FABRIC CLOCK AND RESET
 set_io_pin_constraint -region right:* -pin_names [port_names {link_* clk_fabric rst_fabric_n}]
