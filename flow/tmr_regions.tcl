@@ -177,12 +177,35 @@ proc origins {inst copy_of} {
   return $found
 }
 
+proc band_distance {inst boxes dbu} {
+  # Distance in um from a placed cell to the nearest of a region's bands
+  set status [$inst getPlacementStatus]
+  if {$status eq "NONE" || $status eq "UNPLACED"} {
+    return 0.0
+  }
+  lassign [$inst getLocation] x y
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  set nearest inf
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set nearest [expr {min($nearest, max(0.0, $x0 - $x, $x - $x1) + max(0.0, $y0 - $y, $y - $y1))}]
+  }
+  return $nearest
+}
+
+set boxes_of {}
+foreach entry $plan_regions {
+  dict set boxes_of [lindex $entry 0] [lindex $entry 3]
+}
+
 # OWNERS OF ADDED CELLS
 # An added cell joins the copy whose logic it carries, also where it drives
 # logic outside the copy. One that carries a flip-flop's output joins that
 # flip-flop's copy, and one on an input joins the single copy that it feeds.
 # One on an input of several copies stays free, as its source is common to them.
 set owner {}
+set rank_of {}
 set faults 0
 dict for {inst_name keys} $reached {
   set inst [$block findInst $inst_name]
@@ -225,8 +248,24 @@ dict for {inst_name keys} $reached {
       puts "triplication regions: $inst_name joins the flip-flops of [join [lmap key $flops {join $key {}}] {, }]"
       incr faults
     }
+    # A copy whose logic or flip-flop the cell carries comes before one that it
+    # only feeds, which may be a copy of another triplet in another zone. Among
+    # copies that it only feeds, such as one letter's copies on a reset net, the
+    # nearest bands win.
     if {[llength $chosen]} {
-      dict set owner $inst_name [dict get $region_of [join $chosen " "]]
+      set region_name [dict get $region_of [join $chosen " "]]
+      set rank [expr {[llength $logic] || [llength $flops] ? 2 : 1}]
+      set distance [band_distance $inst [dict get $boxes_of $region_name] $dbu]
+      if {![dict exists $rank_of $inst_name]} {
+        set better 1
+      } else {
+        lassign [dict get $rank_of $inst_name] old_rank old_distance
+        set better [expr {$rank > $old_rank || ($rank == $old_rank && $rank == 1 && $distance < $old_distance)}]
+      }
+      if {$better} {
+        dict set owner $inst_name $region_name
+        dict set rank_of $inst_name [list $rank $distance]
+      }
     }
   }
 }
