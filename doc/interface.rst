@@ -455,8 +455,11 @@ Every schedule entry and link record has a valid bit. The core reset clears all 
 them, because a reset can cut a record write in half and the SRAMs are not cleared.
 A complete ``SCHEDULE_WRITE`` or ``LINK_WRITE`` sets the entry's bit. The sequencer
 skips a slot whose entry or record is not valid and reports it with the
-``invalid_entry`` flag. A slot whose schedule entry is not valid ends at once, after
-its report; one whose link record is not valid keeps its guard and burst time.
+``invalid_entry`` flag. A slot whose schedule entry is not valid has no guard, so its
+report has ``invalid_entry`` alone and names link 0. A slot whose link record is not
+valid also has ``short_guard`` set when its guard is short. A slot whose schedule entry
+is not valid ends at once, after its report; one whose link record is not valid keeps
+its guard and burst time.
 
 Requests that meet
 ------------------
