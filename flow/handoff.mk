@@ -16,7 +16,8 @@ HANDOFF_MODES = func shift
 VIEW_NETLISTS = $(VIEW).v $(VIEW)_physical.v
 VIEW_SPEFS = $(foreach corner,$(HANDOFF_CORNERS),$(VIEW)_$(corner).spef)
 VIEW_SDCS = $(foreach mode,$(HANDOFF_MODES),$(VIEW)_$(mode).sdc)
-VIEW_FILES = $(VIEW).gds $(VIEW_NETLISTS) $(VIEW_SPEFS) $(VIEW_SDCS) $(HANDOFF_VIEWS)/triplet_spacing.txt
+VIEW_FILES = $(VIEW).gds $(VIEW_NETLISTS) $(VIEW_SPEFS) $(VIEW_SDCS) $(HANDOFF_VIEWS)/triplet_spacing.txt \
+	$(HANDOFF_VIEWS)/scan_chains.txt
 
 # LIBRARIES AND EXTRACTION RULES BY CORNER
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -85,6 +86,16 @@ $(HANDOFF_VIEWS)/triplet_spacing.txt: $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_R
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) triplet-spacing REPORTS=$(HANDOFF_WORK)/reports \
 		ROUTED_DEF=$(HANDOFF_RESULTS)/6_final.def ROUTED_NETLIST=$(HANDOFF_RESULTS)/6_final.v
 	cp $(HANDOFF_WORK)/reports/triplet_spacing.txt $@
+
+# SCAN CHAIN ORDER
+$(HANDOFF_VIEWS)/scan_chains.txt: $(HANDOFF_RESULTS)/6_final.def scripts/scan_order.py
+	@mkdir -p $(HANDOFF_VIEWS)
+	python3 scripts/scan_order.py --def $< $(foreach l,$(FLOORPLAN_LEFS),--lef $(l)) --out $@
+
+# PIN MAP OF THE INTEGRATION NOTES
+# Generated from the routed DEF and committed with the notes
+doc/pin_map.rst: $(HANDOFF_RESULTS)/6_final.def scripts/pin_map.py
+	python3 scripts/pin_map.py --def $< --run "$(RUN_NAME)" --out $@
 
 # REFERENCE MODEL
 # The package, the case runner and the search cases. The command of the README is

@@ -308,10 +308,12 @@ def main():
         found = re.search(r"_tmr_([abc])[./]", name)
         if found:
             canvas.box(copy_layers[found.group(1)], box)
-    for name, boxes in regions.items():
-        if name.startswith("frame_"):
-            for box in boxes:
-                canvas.box(frame_layer, box)
+    # each frame stage's registers, outlined together
+    for pattern in ("u_frame.stage_one", "u_frame.frame_out"):
+        boxes = [box for name, master, box in cells if name.startswith(pattern) and "sdf" in master]
+        if boxes:
+            canvas.box(frame_layer, (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                                     max(b[2] for b in boxes), max(b[3] for b in boxes)))
     canvas.box(outline_layer, die)
     canvas.box(outline_layer, die, inset)
 
