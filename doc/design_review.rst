@@ -118,6 +118,47 @@ Second round
      - The core reset clears a valid bit for every schedule entry and link record; a complete load sets it, and the sequencer skips and reports any slot whose entry or record is not valid.
      - ``+test=resets`` and ``+test=packets`` (valid bits after a core reset)
 
+Closure
+-------
+
+The first complete sign-off (``runs/006-clean-signoff``) left five findings of its
+own, which the closure work answered at their causes (``runs/007-closure``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 25 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - Seven mutants survived the bench: a read reply one cycle early (no latency was specified), the loop updates fitted instead of checked, and six mutants that change no output (five outvoted in one triplicated copy, one saturation bit that never moves a value) which the sign-off command cannot replace, since its proofs stop at a fixed CPU limit.
+     - The read reply latency is specified and checked on every reply; the bench checks the loop updates in the fifth, sixth and seventh cycles; each masked mutant is proved masked on its smallest unit.
+     - Every bench run; ``make mutant-proofs`` and ``make mutant-proof-cases``; ``signoff/pending``
+   * - C2
+     - serious
+     - Global routing left 396 tracks over capacity on 198 edges before detailed routing, at the mouth of the east corridor where the frame registers and their hold cells had packed.
+     - Frame registers in an array beside their pins; soft blockages over the SRAM channels, the corridor and a column west of the banks; bank edges on the router's grid; Metal2 and Metal3 derated as in the placer.
+     - ``runs/007-closure`` (no overflow before detailed routing), ``scripts/congestion_map.py``
+   * - C3
+     - serious
+     - Setup after the clock tree read -1.49 ns: redrawing the triplication regions drew repair buffers up to 931 um into the copies' bands.
+     - Buffers that also drive logic outside their copy are split; each copy's reset synchronizer sits in its own bands.
+     - ``make stage-timing`` in ``runs/007-closure``
+   * - C4
+     - minor
+     - The clock tree had 34 levels and 2.33 ns of insertion on a 7.52 ns clock, because the distance between buffers was rounded up to 151 um and repeated on every branch.
+     - No set distance, strong buffers only, clock pin at the middle of the west edge.
+     - ``make clock-report`` in ``runs/007-closure``
+   * - C5
+     - minor
+     - The flow had no ECO stage, so a late fix had no scripted path through extraction, repair and incremental routing.
+     - ``make eco`` on the routed design, which changes nothing when no violation is left.
+     - ``make eco-case`` (a damaged copy mended with a clean route)
+
 Results
 -------
 

@@ -497,16 +497,39 @@ TopMetal1.
 The sizes follow from the frozen RTL's synthesis: 716,191 um2 of standard cells and
 612,430 um2 of SRAM give, at 48%, a core of 1,799.04 by 1,542.24 um (aspect 1.17)
 in a die of 1,839.36 by 1,587.60 um. The core is wider than the SRAM rows need, and
-its height is shared as X1 120 um, X2 594 um and X3 353 um, with the west zone for
-the loader, tracking channel and tagger 406 um wide.
+its height is shared as X1 120 um, X2 594 um and X3 353 um. Across the core, from
+west to east: the west zone for the loader, tracking channel and tagger (354 um), the
+transform bank column ``u_tbank0``/``u_tbank2`` (596 um), a bank channel of 146 um,
+the column ``u_tbank1``/``u_tbank3`` and the east corridor of 106 um. The banks'
+outer edges lie on the global router's 7.2 um grid, so that no gcell beside them is
+a sliver.
 
 - Macro halos are 40 um on every pin edge. The other edges get a 5 um placement ring,
   because fill cells closer than that to an SRAM's array well break the well-spacing
   rule NW.b1.
+- Soft placement blockages keep the channels between the SRAMs of a row, the east
+  corridor beside the transform banks and a 40 um column west of them free of
+  placed logic, so that their wires keep the vertical tracks at the channels'
+  mouths. Repair and legalization may still put buffers there.
 - The core grid is Metal1 rails and TopMetal1 straps, with a Metal5 and TopMetal1
   ring. Metal5 straps run only over the SRAMs, three pairs of 3 um at a 40 um pitch,
   crossing their Metal4 supply pins and leaving about 85% of the Metal5 tracks
   there free. Over the logic a Metal5 strap would block the rails' via stacks to
   TopMetal1.
-- The frame bus's stage-one and stage-two registers are held by placement regions
-  within 300 um of their pins.
+- The frame bus's 137 stage-one registers are placed in an array below the north
+  pins and the 137 stage-two registers above the south pins, in the corridor beside
+  the spectrum banks and the bottom SRAMs, nine a row with two free rows after each
+  row for the input and hold buffers. The wires between the stages run once down the
+  corridor.
+- The triplication bands of the west zone end 40 um short of the transform banks.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters at the middle of the west edge. The tree is built from buf_4,
+buf_8 and buf_16 with clusters of at most eight sinks (the cells' fanout limit), and
+with no set distance between buffers. A distance of 100 um, which the tree builder
+raised to 40 rows, put a buffer every 151 um on every branch and gave a tree of 34
+levels. The four clock gates (loader, transform, peak search, tracking) sit in the
+tree, and the SRAM clock pins are delayed to within 0.25 ns of the registers' mean
+arrival. ``clk_fabric`` has its own tree of four levels for its 333 registers.
