@@ -1,68 +1,549 @@
 Integration notes
 =================
 
-The modem is delivered as one hard block, ``ranging_modem``, with its GDS, LEF, Liberty
-for the slow, typical and fast corners, the final netlist, SPEF and the constraints of
-both modes. These notes say what the chip needs to give it and what it gives back.
+The modem is one hard block, ``ranging_modem``, of 1,839.36 by 1,587.60 um on IHP
+SG13G2. It has one supply pair, two asynchronous clocks with a reset each, and it
+passes the transmit frame bus from its north edge to its south edge in two register
+stages. We hand it over as GDS, an abstract LEF, Liberty models at the slow, typical
+and fast corners, the routed netlist, SPEF, the constraints of both modes and the
+order of its scan chains. These notes are for the chip's floorplan, power, clock,
+timing and test owners.
 
-Placement and pins
-------------------
+Every figure names the run behind it. ``runs/007-closure`` is the final layout, built
+from a clean checkout, whose ECO stage's results (the flow variant ``eco``) are handed
+over, together with the whole sign-off of that layout. Where the sign-off reports no
+figure, the scripts named below read it from the routed DEF and from the sign-off's
+extraction. Figures that rest on the typical corner alone are marked as estimates.
 
-- Sample pins, ``epoch_strobe``, ``clk_core`` and ``rst_core_n`` are on the west edge,
-  beside the timing unit.
-- Packet links, ``clk_fabric`` and ``rst_fabric_n`` are on the east edge, towards the
-  payload processor.
-- ``frame_in`` is on the north edge and ``frame_out`` on the south edge, both in a
-  corridor along the east side, so the transmit frame bus passes straight through.
-- Scan and test pins are on the south edge.
-- Signals use Metal1 to Metal5. The block's supply pins are its TopMetal1 straps. TopMetal2
-  is left free for the chip, which joins the block's straps from there.
+Outline and pins
+----------------
 
-Clocks and timing budgets
--------------------------
-
-.. list-table::
+.. list-table:: Outline
    :header-rows: 1
+   :widths: 34 44 22
 
-   * - Clock
-     - Period
-     - Budget outside the block
-   * - ``clk_core``
-     - 7.52 ns
-     - Samples and strobe arrive 3.0 ns, ``frame_in`` 3.8 ns after the clock; ``frame_out`` is needed 3.4 ns before the next edge
-   * - ``clk_fabric``
-     - 20 ns
-     - Link ports 9.0 ns each way
-   * - Scan shift
-     - 40 ns on both clock ports
-     - Scan ports 40% of the period
+   * - Figure
+     - Value
+     - Run
+   * - Outline (die), origin at its lower-left corner
+     - 1,839.36 x 1,587.60 um, 2.920 mm2
+     - runs/005-rtl-freeze
+   * - Core, inside the supply ring
+     - 1,799.04 x 1,542.24 um from (20.16, 22.68)
+     - runs/005-rtl-freeze
+   * - Utilization, routed
+     - 54.3% (895,535 um2 of cells and 612,430 um2 of SRAM)
+     - runs/007-closure
+   * - Cells
+     - 48,984 at synthesis (46,728 logic cells), 59,010 placed without fill, 6,533 flip-flops
+     - runs/007-closure
+   * - Signal pins
+     - 384, on Metal2 at the north and south edges and Metal3 at the east and west edges, 0.20 x 0.72 um each
+     - runs/007-closure
 
-Port budgets count from the mean arrival of the clock at the block's registers, so
-the chip's clock tree must deliver each clock to the port with the latency that the
-block's Liberty gives. The two functional clocks are asynchronous; the block
-synchronizes everything between them.
+The ports follow the floorplan of the specification (Crosslink receive ranging modem,
+Floorplan):
 
-Resets
-------
+- the sample stream, ``epoch_strobe``, ``clk_core`` and ``rst_core_n`` on the west
+  edge, towards the timing unit, with ``clk_core`` within 10 um of the middle of the
+  edge (its centre at y = 784.14 um, the middle at 793.80 um), where the block's
+  clock tree starts
+- the packet links, ``clk_fabric`` and ``rst_fabric_n`` on the east edge, towards the
+  payload processor
+- ``frame_in`` on the north edge and ``frame_out`` on the south edge, over the same
+  x span in the east corridor, so the transmit path runs straight through the block
+- the scan and test ports on the south edge, west of the corridor
 
-Both resets are active low and may be asserted at any time, each without the other.
-They are released inside the block through synchronizers, so the chip needs no reset
-sequencing. The chip must keep both clocks running during a reset. A core reset alone
-leaves the frame bus running, which the transmit path relies on. After a core reset the
-payload processor must reload the schedule and the link table, because their valid
-bits are cleared.
+The tables below are generated from the routed DEF. A span is the range of pin
+centres along the edge, in um from the outline's lower-left corner. The pin placer
+ordered every bus by the block's placement and not by bit number, so the chip must
+connect each pin by its name in the LEF and must not assume bit order along an edge.
 
-Test
-----
-
-``test_mode`` and ``scan_en`` are static in functional operation and must be tied low
-there. In test mode the SRAMs are disabled and the reset pins act directly. Chains 0
-to 6 are clocked by ``clk_core`` and chain 7 by ``clk_fabric``, so chain 7 is shorter.
+.. include:: pin_map.rst
 
 Power
 -----
 
-One supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The specification allows a
-static drop of 3% per rail. The block's own drop, fed from its TopMetal1 straps, is
-reported at sign-off; the chip's grid adds its drop on top, so the two shares must be
-agreed between the levels.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V at the
+slow corner, 1.32 V at the fast). The SRAMs' array supply ``VDDARRAY`` is joined to
+``VDD`` inside the block, so the chip sees no third net. The grid (``flow/pdn.tcl``)
+has:
+
+- Metal1 rails of 0.44 um along every row
+- vertical TopMetal1 straps of 4.0 um over the full height, from y = 8.68 to
+  1,578.92 um, in 24 pairs at a pitch of 75.6 um, with ``VSS`` to the west and ``VDD``
+  8.0 um east of it (centres from ``VSS`` at x = 33.76 um to ``VDD`` at
+  x = 1,780.56 um)
+- a ring of 4.0 um on Metal5 (horizontal) and TopMetal1 (vertical) around the core,
+  ``VDD`` outside ``VSS``
+- Metal5 straps over the SRAMs only, three pairs of 3.0 um at a 40 um pitch on each
+  macro, joined to the SRAMs' Metal4 supply pins
+- one short strap pair in the gap between ``u_sbank0`` and ``u_sbank1`` and one
+  between ``u_schedule`` and ``u_links``, which the grid generator adds there
+
+The TopMetal1 straps, the ring's vertical sides and the short pairs are the block's
+supply pins (last table of the pin map, from the routed DEF of ``runs/007-closure``).
+
+Landing the chip's grid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+TopMetal2 belongs to the chip. Its preferred direction is horizontal, across the
+block's vertical straps, and the straps run the full height of the block, so a
+TopMetal2 strap of the chip's grid meets every TopMetal1 strap of its net wherever it
+crosses the block and can land TopVia2 on each of them. We ask the chip for:
+
+- at least one ``VDD`` and one ``VSS`` TopMetal2 strap across the whole width of the
+  block in every 300 um of its height
+- TopVia2 on every crossing with a TopMetal1 strap of the same net
+
+The block's drop figure treats every TopMetal1 strap as an ideal source over its
+whole length, so the drop along a strap between the chip's crossings is in the chip's
+share. With the highest strap current (2.38 mA, ``runs/007-closure``) and the 0.021
+ohm per square that sign-off takes for TopMetal1, a strap fed only at its two ends
+would drop 2.5 mV (0.20%) at its middle. Crossings every 300 um keep that below
+0.1 mV.
+
+Static drop and the block's share
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% per rail (36 mV at 1.2 V), and the drops
+of the chip and the block add. The block proposes to take 0.5% (6 mV) per rail and to
+leave 2.5% (30 mV) to the chip. This split is the block's proposal only and has not
+been agreed with the chip's power owner. The measured drop is less than a sixth of
+the proposed share. The margin is for the fast corner's higher power and for activity
+above the workload's average, which were not analysed.
+
+.. list-table:: Power, currents and static drop (estimates, typical corner only)
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Figure
+     - Value
+     - Run
+   * - Power over the workload run, typical corner (1.2 V, 25 C)
+     - 45.8 mW (91.2 uJ in 1.99 ms)
+     - runs/007-closure
+   * - Clock network, registers, other logic, SRAMs
+     - 10.8, 25.4, 4.7 and 5.0 mW
+     - runs/007-closure
+   * - Current in each rail
+     - 38.2 mA
+     - runs/007-closure
+   * - Current in each TopMetal1 strap
+     - 0.65 to 2.38 mA (ring sides 0.42 to 1.31 mA, short straps below 0.01 mA)
+     - runs/007-closure (IR report)
+   * - Static drop on ``VDD``
+     - 0.060% (0.72 mV), worst at (1,765, 881) um
+     - runs/007-closure
+   * - Static drop on ``VSS``
+     - 0.073% (0.88 mV), worst at (1,745, 885) um
+     - runs/007-closure
+   * - The block's proposed share of the 3%
+     - 0.5% (6 mV) per rail, not yet agreed
+     - these notes
+
+The block's figure covers the path from the TopMetal1 straps to the supply pins of
+every cell and SRAM: TopVia1, the ring, the Metal5 straps over the SRAMs, the via
+stacks and the Metal1 rails. It does not include:
+
+- the chip's share, which is TopMetal2, TopVia2, the TopMetal1 straps between the
+  chip's crossings, the pads and the package
+- dynamic drop, because the analysis is static with the workload's mean current
+- glitch power, because the activity comes from a simulation without cell delays
+- the slow and fast corners, because power was analysed at the typical corner only
+- the SRAMs' own grids, because each SRAM is a black box whose current enters at its
+  supply pins
+
+The power, current and drop figures are estimates. They rest on the typical corner
+alone, and the SRAMs' share on the scalar energies per access of the kit's SRAM
+Liberty. The kit has SRAM Liberty at all three corners (1.08 V 125 C, 1.2 V 25 C,
+1.32 V -55 C), so the timing figures below are not estimates. Note that the fast SRAM view is
+characterized at -55 C and stands in the -40 C fast corner of the standard cells.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 16 12 28 22 22
+
+   * - Clock
+     - Port
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - west, middle
+     - 7.52 ns (133 MHz), 40 ns in shift
+     - 0.25 ns
+     - 0.05 ns
+   * - ``clk_fabric``
+     - east
+     - 20 ns (50 MHz), 40 ns in shift
+     - 0.6 ns
+     - 0.05 ns
+
+The two clocks are asynchronous. Every crossing inside the block is a Gray-coded
+pointer or a two-stage synchronizer, bounded to one core period, so the chip needs no
+phase or frequency relation between them. The block's constraints add 5% derates for
+on-chip variation.
+
+The ``clk_core`` tree starts at the pin in the middle of the west edge and has at
+most nine levels of buf_4, buf_8 and buf_16, with the four clock gates inside it.
+``clk_fabric`` has its own tree from the east edge. The table gives the clock arrival
+at every clock pin, without derates, from ``scripts/clock_report.tcl`` (one corner a
+session) on the routed DEF with the sign-off's extraction of that corner. The means
+equal the sign-off's own clock reference, and the flip-flops' minimum is taken from
+the sign-off's timing reports, since the clock report counts the SRAMs among the
+registers. The port registers are the flip-flops at which a path from a data input
+ends or from which a path to a data output starts.
+
+.. list-table:: Clock insertion delay from the pin, without derates (ns)
+   :header-rows: 1
+   :widths: 16 22 16 20 12 14
+
+   * - Corner
+     - ``clk_core`` flip-flops, min / mean / max
+     - ``clk_core`` SRAMs
+     - ``clk_fabric`` flip-flops, min / mean / max
+     - Port registers, farthest from the mean (core, fabric)
+     - Run
+   * - Slow, 1.08 V 125 C
+     - 1.445 / 1.507 / 1.572
+     - 1.288 to 1.356
+     - 0.607 / 0.613 / 0.620
+     - 0.061, 0.007
+     - runs/007-closure
+   * - Typical, 1.2 V 25 C
+     - 0.925 / 0.966 / 1.004
+     - 0.816 to 0.874
+     - 0.386 / 0.391 / 0.395
+     - 0.036, 0.005
+     - runs/007-closure
+   * - Fast, 1.32 V -40 C
+     - 0.625 / 0.660 / 0.690
+     - 0.554 to 0.605
+     - 0.262 / 0.267 / 0.270
+     - 0.028, 0.005
+     - runs/007-closure
+
+Every port budget in the block's constraints counts from the mean clock arrival at
+the block's flip-flops, not from the clock pin, and so do the slacks of the sign-off.
+The chip's clock tree must therefore take each clock pin as a sink with the mean
+insertion delay of the table (1.507 ns on ``clk_core`` and 0.613 ns on ``clk_fabric``
+at the slow corner), and balance the chip's registers that launch into the block or
+capture from it to the pin's arrival plus that delay. A tree builder that reads the
+block's Liberty models finds the block's own delay on each clock pin as
+``min_clock_tree_path`` and ``max_clock_tree_path`` and balances to it. Any other
+must be given the mean of the table.
+
+The block's delay more than doubles from the fast corner to the slow (0.660 to
+1.507 ns on ``clk_core``). A chip tree that matches it at the slow corner but scales
+differently shows the difference as port skew at the other corners, so the chip
+should balance at the slow corner and check the fast and typical ones. Inside the
+block the registers at the ports (621 on ``clk_core``, 311 on ``clk_fabric``) lie
+close to the mean, as the last column shows. The SRAM clock pins arrive up to
+0.22 ns before the mean, which the sign-off's setup and hold checks include.
+
+Port budgets and the frame bus
+------------------------------
+
+The budgets are the chip's share of each port path, counted from the mean clock
+arrival. Inputs may change at the clock edge (a minimum delay of 0 ns) and outputs
+need no hold time outside the block. The slacks are the block's margin inside, with
+the specification's uncertainty and 5% derates.
+
+.. list-table:: Budgets and slack inside the block (runs/007-closure)
+   :header-rows: 1
+   :widths: 34 12 24 15 15
+
+   * - Ports
+     - Clock
+     - Budget outside the block
+     - Setup slack, slow
+     - Hold slack, fast
+   * - ``sample_data``, ``sample_valid``, ``epoch_strobe``
+     - ``clk_core``
+     - arrive 3.0 ns after the clock
+     - +0.325 ns
+     - +0.122 ns
+   * - ``frame_in``
+     - ``clk_core``
+     - arrive 3.8 ns after the clock
+     - +2.064 ns
+     - +0.243 ns
+   * - ``frame_out``
+     - ``clk_core``
+     - needed 3.4 ns before the next edge
+     - +2.907 ns
+     - +0.165 ns
+   * - ``link_in_data``, ``link_in_first``, ``link_in_valid``, ``link_out_ready``
+     - ``clk_fabric``
+     - arrive 9.0 ns after the clock
+     - +7.342 ns
+     - +0.177 ns
+   * - ``link_out_data``, ``link_out_first``, ``link_out_valid``, ``link_in_ready``
+     - ``clk_fabric``
+     - needed 9.0 ns before the next edge
+     - +8.599 ns
+     - +0.259 ns
+   * - ``rst_core_n``, ``rst_fabric_n``
+     - none
+     - 7.52 ns from the pin to the synchronizers
+     - +4.923 ns (recovery)
+     - not timed
+   * - ``scan_in``, ``scan_out`` in shift
+     - both
+     - 16 ns each way (40% of 40 ns)
+     - +22.212 ns
+     - +0.142 ns
+   * - Chains in shift, register to register
+     - both
+     - none
+     - +2.431 ns
+     - +0.128 ns
+
+The slacks are the worst of each port group in the sign-off's timing reports (mode
+``func``, or ``shift`` for the scan rows). The block's worst setup path of all starts
+at ``sample_valid``, so the sample stream's 3.0 ns is the budget that the chip must
+hold most strictly.
+
+The 137-bit frame bus enters at ``frame_in`` and leaves at ``frame_out`` exactly two
+``clk_core`` cycles later. Both stages are plain registers without reset
+(``u_frame``), so the bus keeps running through a core reset. Each stage is placed as
+a fixed array beside its pins, stage one below the north pins and stage two above the
+south pins, in every third row, so that the two rows between are left to the input
+and hold buffers of the bus. The 137 wires between the stages run once down the east
+corridor. The chip's path into ``frame_in`` may take up to 3.8 ns from the clock, and
+its path from ``frame_out`` to its next register up to 3.4 ns.
+
+.. list-table:: Frame bus stages
+   :header-rows: 1
+   :widths: 12 22 30 22 14
+
+   * - Stage
+     - Registers
+     - Placed (lower-left corners, um)
+     - Rows and depth
+     - Run
+   * - One
+     - ``u_frame.stage_one[136:0]``
+     - x 1,649.28 to 1,800.48, y 1,357.02 to 1,561.14
+     - 19 rows at a pitch of 11.34 um, 207.9 um down from the core's top edge
+     - runs/007-closure
+   * - Two
+     - ``u_frame.frame_out[136:0]``
+     - x 1,649.28 to 1,800.48, y 22.68 to 226.80
+     - 19 rows at a pitch of 11.34 um, 207.9 um up from the core's bottom edge
+     - runs/007-closure
+
+A row holds seven registers where the rows are cut short beside ``u_sbank1`` and
+``u_links`` and their 40 um halos, and ten below or above them. The last row of each
+stage, the farthest from its pins, holds two.
+
+Derates and the timing views
+----------------------------
+
+The block was signed off with 5% derates for on-chip variation on cell and net
+delays (0.95 early, 1.05 late), and the chip must apply the same 5% derates to the
+block's Liberty models. The models' clock-to-output arcs are written without the
+derates, so the chip's own derates on cell delays cover them. The setup and hold arcs
+of the input ports already include the derates, so the chip must not derate those
+checks a second time.
+
+The models count every port delay from the clock at the block's clock pin, and the
+block's clock tree latency is inside them. They also give that latency on each clock
+pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. A chip that times the
+block through its models therefore adds no latency of its own for the block's tree.
+The budgets and slacks above count from the mean arrival at the flip-flops instead,
+so the two agree only when the chip's tree is balanced as the Clocks section asks.
+
+The hand-off SPEF files of the slow, typical and fast corners are the same, because
+the kit's extraction rules (the platform's rcx rules) have one model. The corners
+differ in their cells only. Note that the sign-off's own extraction, with the same
+rules, took 12% more wire capacitance at the slow corner and 12% less at the fast
+corner than at the typical one (639.2, 570.7 and 502.2 pF in ``runs/007-closure``).
+A chip that wants the sign-off's margins must scale the block's wire capacitance the
+same way.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a two-stage
+synchronizer in their own domain. The chip may assert either at any time and in any
+order, and needs no sequencing between them. Both clocks must run during a reset,
+because the release and the flushing of the FIFOs take clock edges. The full
+behaviour is in the interface note (Ranging modem interface, Resets). In short:
+
+- A core reset alone clears the sequencer, the configuration, the valid bits of the
+  schedule and link table, the search and tracking state and the time-tag count. The
+  frame bus keeps running. ``link_in_ready`` falls within three fabric cycles and
+  ``link_out_valid`` at once, and a packet being sent may be cut. The payload
+  processor must then load the schedule and the link table again.
+- A fabric reset alone clears the fabric halves of both FIFOs. Configuration, tables
+  and the running slot are kept, and new packets wait in the core's queues.
+
+The reset pins have no clocked budget. They are bounded by 7.52 ns to the
+synchronizers and have no hold relation, so the chip may drive them from any domain.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are static and must be held low in functional operation,
+which is what the functional constraints assume. For shifting both are high, both
+clock ports carry the 25 MHz shift clock, and both resets are held high, because with
+``test_mode`` high they reach every register's clear pin directly. ``scan_en`` opens
+every clock gate. Each ``scan_out`` is the last flip-flop of its chain gated with
+``scan_en``, so it is low in functional operation.
+
+.. list-table:: Scan chains (runs/007-closure)
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - Ports
+   * - 0, 2, 3, 4, 6
+     - ``clk_core``
+     - 886
+     - ``scan_in[k]`` to ``scan_out[k]``
+   * - 1, 5
+     - ``clk_core``
+     - 885
+     - ``scan_in[k]`` to ``scan_out[k]``
+   * - 7
+     - ``clk_fabric``
+     - 333
+     - ``scan_in[7]`` to ``scan_out[7]``
+
+All 6,533 flip-flops of the block are scan flip-flops on these chains, no link of a
+chain inverts, and no chain ends on a synchronizer's first stage. The order of each
+chain from ``scan_in`` to ``scan_out``, with the cell and place of every flip-flop, is
+in ``scan_chains.txt`` of the hand-off views, which ``scripts/scan_order.py`` writes
+from the routed DEF. Shift timing is in the table of budgets above.
+
+While the chains shift, the frame stages and the registers behind the link outputs
+shift scan data too, so ``frame_out`` and the link outputs toggle in test mode. The
+chip's transmit path and payload processor must ignore them then.
+
+SRAM test pins
+~~~~~~~~~~~~~~
+
+The SRAM wrappers (``rtl/sram_256x32.sv``, ``rtl/sram_256x48.sv``,
+``rtl/sram_256x64.sv``) tie the macros' test and setting pins with tie cells inside
+the block. None of them reaches a port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Pins
+     - Tied to
+     - Effect
+   * - ``A_BIST_EN``, ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - 0
+     - The built-in test port is off
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - all 0
+     -
+   * - ``A_DLY``
+     - 1
+     - The kit's recommended internal timing
+   * - ``A_BM``
+     - all 1
+     - Every bit is written
+   * - ``A_MEN``
+     - enable and not ``test_mode``
+     - Held low in test mode, so shifting never writes an SRAM
+
+The chip therefore cannot test the SRAM arrays through their test port, and scan
+does not reach into them. ``u_schedule`` and ``u_links`` can be written and read back
+through the schedule and link packets on the fabric link. The six bank SRAMs are
+reached only through a search, whose result the reference model predicts.
+
+Keep-outs and the abstract
+--------------------------
+
+The abstract LEF (``ranging_modem.lef`` of the hand-off views) is written from the
+routed database. It gives the outline as a block of 1,839.36 by 1,587.60 um, the
+signal pins on Metal2 and Metal3 at the edges with their antenna areas, and the
+supply pins on TopMetal1, and it obstructs Metal1 to TopMetal1 over the whole
+outline. The chip therefore:
+
+- routes nothing on Metal1 to TopMetal1 over the block, and may use TopMetal2 there
+  for its grid and for signals
+- reaches each signal pin from outside the outline on the pin's own layer
+- lands its grid on the TopMetal1 supply pins from TopMetal2, as above
+
+The block's rows start 20.16 um inside its outline in x and 22.68 um in y, and only
+the supply ring and the wires from the pins lie in that margin, so the block needs no
+placement halo for its own rules. The chip must still leave room at the pin spans for
+its wires to fan in. The 137 frame pins on each of the north and south edges stand as
+close as 0.96 um, two Metal2 tracks.
+
+The block's GDS carries no metal fill, and its metal density was not checked. Fill
+and the density check over the block's outline are left to the chip.
+
+Open and waived items
+---------------------
+
+The whole sign-off of ``runs/007-closure`` passed 28 checks and gave SIGNOFF FAIL, so
+the block is not signed off. Its one failed check is the record. The power (45.8 mW)
+and the wire length (3.77 m) differ by more than 2% from the figures that
+``runs/signoff.csv`` holds from ``runs/006-clean-signoff`` (47.9 mW and 3.67 m),
+because the layout has changed since they were recorded. The search goal is met,
+since the workload's search takes 9,349 cycles with two multipliers and the locked
+bound for two is 11,000. The project's own checks (scan shift, four-state, triplet spacing,
+utilization, clock report and the mutant proofs) passed on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 16 28
+
+   * - Item
+     - State
+     - Source
+   * - The record of the main figures in ``runs/signoff.csv`` is that of the earlier
+       layout, so the record check fails on power and wire length.
+     - open
+     - runs/007-closure
+   * - The bench catches 24 of 30 mutants (80%, at least 85% asked) and 17 of 20 in
+       control (85%). The six survivors change no output. Five lie in one triplicated
+       copy or its reset synchronizer and are outvoted by the other two, and one is
+       the loader's saturation bit, which changes no value. ``make mutant-proofs``
+       proves each of them masked on its smallest unit. The sign-off command replaces
+       none of them, because each of its own proofs stops at a fixed 20-second CPU
+       limit.
+     - open, listed as a fault of the command (``tool:``)
+     - signoff/pending, runs/007-closure
+   * - DRC ran without the kit's extra rules, which take over an hour at this size,
+       and without the density check. The GDS has no metal fill.
+     - waived for the block, fill at the chip
+     - runs/007-closure
+   * - The SRAMs are black boxes in DRC and LVS, checked only through the kit's views
+     - as delivered by the kit
+     - runs/007-closure
+   * - The kit's stricter antenna deck was not run
+     - unchecked
+     - runs/007-closure
+   * - Equivalence and the RTL check hold with ``scan_en`` and ``test_mode`` low only.
+       373 of 21,643 compare points rest on 64 random runs of 20,000 cycles.
+     - partial
+     - runs/007-closure
+   * - The crossing check covers structure only, and the shift mode was not searched
+     - partial
+     - runs/007-closure
+   * - Power and drop at the typical corner only, static, without glitch power
+     - estimate
+     - runs/007-closure
+   * - The capture cycle (``test_mode`` high, ``scan_en`` low) is timed in neither
+       mode, and no test patterns have been generated
+     - unchecked
+     - these notes
+   * - The SRAM arrays cannot be tested from the ports
+     - by design
+     - ``rtl/sram_*.sv``
+   * - The block's proposed share of 0.5% per rail of static drop
+     - to be agreed with the chip's power owner
+     - these notes

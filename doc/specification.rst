@@ -518,7 +518,7 @@ a sliver.
   TopMetal1.
 - The frame bus's 137 stage-one registers are placed in an array below the north
   pins and the 137 stage-two registers above the south pins, in the corridor beside
-  the spectrum banks and the bottom SRAMs, nine a row with two free rows after each
+  the spectrum banks and the bottom SRAMs, seven to ten a row with two free rows after each
   row for the input and hold buffers. The wires between the stages run once down the
   corridor.
 - The triplication bands of the west zone end 40 um short of the transform banks.
