@@ -65,9 +65,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # Hold into the SRAMs needs the wider margin: at 0.1 the sign-off's extraction read
 # 0.02 ns at an SRAM data pin at the fast corner
 export HOLD_SLACK_MARGIN = 0.15
-# The flow's extraction reads setup 0.07 to 0.1 ns better than sign-off's, so the
-# repairs aim 0.2 ns past zero
-export SETUP_SLACK_MARGIN = 0.2
+# The flow's parasitics read setup up to 0.15 ns better than sign-off's, whose
+# extraction at the slow corner has 12% more wire capacitance, so the repairs aim
+# 0.3 ns past zero
+export SETUP_SLACK_MARGIN = 0.3
 export TNS_END_PERCENT = 100
 
 # ROUTING

@@ -385,3 +385,30 @@ foreach order $chains {
   incr chain
 }
 global_connect
+
+# DEAD BUFFERS
+# A buffer that placement put on a scan connection drives nothing once the chains
+# are stitched again, and is taken out with its net.
+set removed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} {
+    continue
+  }
+  set output [[$inst findITerm [expr {[string match sg13g2_buf_* [$master getName]] ? "X" : "Y"}]] getNet]
+  if {$output eq "NULL" || [llength [$output getBTerms]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "scan stitch: $removed buffers that drive nothing taken out"

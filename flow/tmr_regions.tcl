@@ -272,11 +272,11 @@ dict for {inst_name keys} $reached {
 
 # SPLIT BUFFERS
 # Repair can put one buffer or inverter on a copy's net that also drives logic
-# far outside the copy. Drawn into the copy's band it would leave those loads at
-# the end of a long wire, so such a cell is split: a clone at its place takes the
-# loads outside the copy, and only the copy's share moves into the band.
+# outside every copy's cone. Drawn into the copy's band it would leave those loads
+# at the end of a long wire, so such a cell is split: a clone at its place takes
+# the loads outside the cones, and only the copy's share moves into the band.
 set inside [dict create]
-foreach name [concat [dict keys $copy_of] [dict keys $owner]] {
+foreach name [concat [dict keys $copy_of] [dict keys $reached]] {
   dict set inside $name 1
 }
 set split 0
@@ -317,6 +317,9 @@ dict for {inst_name region_name} $owner {
   }
   if {![llength $outside]} {
     continue
+  }
+  if {[llength $outside] == [llength [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]} {
+    error "triplication regions: $inst_name is in a copy's cone but drives no cell of one"
   }
   while {[$block findInst "tmr_split_$::tmr_split_count"] ne "NULL"} {
     incr ::tmr_split_count
