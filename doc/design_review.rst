@@ -162,12 +162,15 @@ own, which the closure work answered at their causes (``runs/007-closure``).
 Results
 -------
 
-Every bench run named above passes on the frozen RTL and on the synthesized and
-routed netlists (sign-off run ``004-second-signoff``). The schedule check passes for
+Every bench run named above passes on the RTL and on the synthesized and routed
+netlists (sign-off run ``008-release``). The schedule check passes for
 both multiplier counts. The cone check passes on the synthesized netlist, and the
 spacing report on the routed layout gives 11.34 um between copies. For R6, global
-routing showed 392 tracks over the derated capacity on 219 edges, all in the 80 um
-frame corridor on the east side and none in the gap between the transform-bank
-pairs; the router finished with no violations. For R11, the first synthesis gave
-50,902 cells with three multipliers and 48,730 with two, so the build has two.
+routing at the first sign-off showed 396 tracks over the derated capacity on 198
+edges, nearly all where the frame registers had packed at the mouth of the 80 um
+east corridor; after the closure changes (C2) nothing overflows before detailed
+routing, and the router finishes with no violations. For R11, the first synthesis gave
+50,902 cells with three multipliers and 48,730 with two, so the build has two. For
+C3, setup after the clock tree reads within 0.1 ns of the routed sign-off figure,
+and for C4 the tree has 9 levels and about 1.5 ns of insertion at the slow corner.
 
