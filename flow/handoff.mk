@@ -37,7 +37,7 @@ RUN_NAME ?= $(notdir $(HANDOFF_RESULTS))-$(shell date -u -r $(HANDOFF_DB) +%Y-%m
 
 .PHONY: views views-files views-model views-check views-cases netlist-bench handoff
 
-views: views-abstract views-files views-model views-check
+views: views-abstract views-abstract-check views-files views-model views-check
 
 views-files: $(VIEW_FILES)
 
