@@ -1,15 +1,15 @@
 name,figure,value
 ranging_modem,bench_search_cycles,9349
-ranging_modem,cell_area_um2,893924
+ranging_modem,cell_area_um2,895633
 ranging_modem,core_area_um2,2.77455e+06
 ranging_modem,die_area_um2,2.92017e+06
 ranging_modem,excepted_endpoints,1976
 ranging_modem,exceptions,12
-ranging_modem,hold_slack_ns,0.033985
+ranging_modem,hold_slack_ns,0.094993
 ranging_modem,max_delays_ns,7.52
 ranging_modem,period_ns,7.52
-ranging_modem,power_mw,47.8706
-ranging_modem,setup_slack_ns,0.188856
+ranging_modem,power_mw,46.0275
+ranging_modem,setup_slack_ns,0.360001
 ranging_modem,synth_cells,48984
 ranging_modem,timed_endpoints,28668
-ranging_modem,wire_length_um,3.6743e+06
+ranging_modem,wire_length_um,3.77264e+06
