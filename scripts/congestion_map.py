@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw the global router's congestion report over the outline and SRAMs as a PNG."""
+"""Draw the global router's congestion report over the outline, SRAMs and placement blockages as a PNG."""
 
 import argparse
 import re
@@ -100,8 +100,15 @@ def main():
             start = (row * width + left) * 3
             pixels[start:start + (right - left) * 3] = bytes(colour) * (right - left)
 
+    # placement blockages: keep-outs along pin edges darker, soft ones over channels light blue
+    text = Path(args.def_path).read_text()
+    for soft, x0b, y0b, x1b, y1b in re.findall(
+            r"- PLACEMENT (\+ SOFT )?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+        box = tuple(int(v) / units for v in (x0b, y0b, x1b, y1b))
+        fill(box, (200, 225, 250) if soft else (225, 225, 225))
+
     for box in macro_boxes(args.def_path, args.lef, units):
-        fill(box, (190, 190, 190))
+        fill(box, (170, 170, 170))
 
     # overflow by edge: yellow for one track, red for ten or more
     total = 0
