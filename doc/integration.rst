@@ -9,11 +9,12 @@ and fast corners, the routed netlist, SPEF, the constraints of both modes and th
 order of its scan chains. These notes are for the chip's floorplan, power, clock,
 timing and test owners.
 
-Every figure names the run behind it. ``runs/007-closure`` is the final layout, built
-from a clean checkout, whose ECO stage's results (the flow variant ``eco``) are handed
-over, together with the whole sign-off of that layout. Where the sign-off reports no
-figure, the scripts named below read it from the routed DEF and from the sign-off's
-extraction. Figures that rest on the typical corner alone are marked as estimates.
+Every figure names the run behind it. ``runs/008-release`` is the release layout,
+built from a clean checkout, whose ECO stage's results (the flow variant ``eco``) are
+handed over, together with the whole sign-off of that layout. Where the sign-off
+reports no figure, the scripts named below read it from the routed DEF and from the
+sign-off's extraction. Figures that rest on the typical corner alone are marked as
+estimates.
 
 Outline and pins
 ----------------
@@ -32,14 +33,14 @@ Outline and pins
      - 1,799.04 x 1,542.24 um from (20.16, 22.68)
      - runs/005-rtl-freeze
    * - Utilization, routed
-     - 54.3% (895,535 um2 of cells and 612,430 um2 of SRAM)
-     - runs/007-closure
+     - 54.4% (895,633 um2 of cells and 612,430 um2 of SRAM)
+     - runs/008-release
    * - Cells
-     - 48,984 at synthesis (46,728 logic cells), 59,010 placed without fill, 6,533 flip-flops
-     - runs/007-closure
+     - 48,984 at synthesis (46,728 logic cells), 58,748 placed without fill, 6,533 flip-flops
+     - runs/008-release
    * - Signal pins
      - 384, on Metal2 at the north and south edges and Metal3 at the east and west edges, 0.20 x 0.72 um each
-     - runs/007-closure
+     - runs/008-release
 
 The ports follow the floorplan of the specification (Crosslink receive ranging modem,
 Floorplan):
@@ -82,7 +83,7 @@ has:
   between ``u_schedule`` and ``u_links``, which the grid generator adds there
 
 The TopMetal1 straps, the ring's vertical sides and the short pairs are the block's
-supply pins (last table of the pin map, from the routed DEF of ``runs/007-closure``).
+supply pins (last table of the pin map, from the routed DEF of ``runs/008-release``).
 
 Landing the chip's grid
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -98,9 +99,9 @@ crosses the block and can land TopVia2 on each of them. We ask the chip for:
 
 The block's drop figure treats every TopMetal1 strap as an ideal source over its
 whole length, so the drop along a strap between the chip's crossings is in the chip's
-share. With the highest strap current (2.38 mA, ``runs/007-closure``) and the 0.021
+share. With the highest strap current (2.42 mA, ``runs/008-release``) and the 0.021
 ohm per square that sign-off takes for TopMetal1, a strap fed only at its two ends
-would drop 2.5 mV (0.20%) at its middle. Crossings every 300 um keep that below
+would drop 2.5 mV (0.21%) at its middle. Crossings every 300 um keep that below
 0.1 mV.
 
 Static drop and the block's share
@@ -121,23 +122,23 @@ above the workload's average, which were not analysed.
      - Value
      - Run
    * - Power over the workload run, typical corner (1.2 V, 25 C)
-     - 45.8 mW (91.2 uJ in 1.99 ms)
-     - runs/007-closure
+     - 46.0 mW (91.5 uJ in 1.99 ms)
+     - runs/008-release
    * - Clock network, registers, other logic, SRAMs
-     - 10.8, 25.4, 4.7 and 5.0 mW
-     - runs/007-closure
+     - 10.8, 25.4, 4.8 and 5.0 mW
+     - runs/008-release
    * - Current in each rail
-     - 38.2 mA
-     - runs/007-closure
+     - 38.4 mA
+     - runs/008-release
    * - Current in each TopMetal1 strap
-     - 0.65 to 2.38 mA (ring sides 0.42 to 1.31 mA, short straps below 0.01 mA)
-     - runs/007-closure (IR report)
+     - 0.63 to 2.42 mA (ring sides 0.41 to 1.34 mA, short straps below 0.01 mA)
+     - runs/008-release (IR report)
    * - Static drop on ``VDD``
-     - 0.060% (0.72 mV), worst at (1,765, 881) um
-     - runs/007-closure
+     - 0.070% (0.83 mV), worst at (1,754, 881) um
+     - runs/008-release
    * - Static drop on ``VSS``
-     - 0.073% (0.88 mV), worst at (1,745, 885) um
-     - runs/007-closure
+     - 0.065% (0.78 mV), worst at (1,746, 877) um
+     - runs/008-release
    * - The block's proposed share of the 3%
      - 0.5% (6 mV) per rail, not yet agreed
      - these notes
@@ -192,11 +193,11 @@ The ``clk_core`` tree starts at the pin in the middle of the west edge and has a
 most nine levels of buf_4, buf_8 and buf_16, with the four clock gates inside it.
 ``clk_fabric`` has its own tree from the east edge. The table gives the clock arrival
 at every clock pin, without derates, from ``scripts/clock_report.tcl`` (one corner a
-session) on the routed DEF with the sign-off's extraction of that corner. The means
-equal the sign-off's own clock reference, and the flip-flops' minimum is taken from
-the sign-off's timing reports, since the clock report counts the SRAMs among the
-registers. The port registers are the flip-flops at which a path from a data input
-ends or from which a path to a data output starts.
+session) on the routed DEF with the sign-off's extraction of that corner. The
+flip-flops' figures are taken from the sign-off's timing reports, since the clock
+report counts the SRAMs among the registers, and their means equal the sign-off's
+own clock reference. The port registers are the flip-flops at which a path from a
+data input ends or from which a path to a data output starts.
 
 .. list-table:: Clock insertion delay from the pin, without derates (ns)
    :header-rows: 1
@@ -209,41 +210,41 @@ ends or from which a path to a data output starts.
      - Port registers, farthest from the mean (core, fabric)
      - Run
    * - Slow, 1.08 V 125 C
-     - 1.445 / 1.507 / 1.572
-     - 1.288 to 1.356
-     - 0.607 / 0.613 / 0.620
-     - 0.061, 0.007
-     - runs/007-closure
+     - 1.431 / 1.492 / 1.545
+     - 1.240 to 1.392
+     - 0.600 / 0.610 / 0.621
+     - 0.042, 0.011
+     - runs/008-release
    * - Typical, 1.2 V 25 C
-     - 0.925 / 0.966 / 1.004
-     - 0.816 to 0.874
-     - 0.386 / 0.391 / 0.395
-     - 0.036, 0.005
-     - runs/007-closure
+     - 0.908 / 0.950 / 0.994
+     - 0.788 to 0.884
+     - 0.381 / 0.388 / 0.398
+     - 0.028, 0.009
+     - runs/008-release
    * - Fast, 1.32 V -40 C
-     - 0.625 / 0.660 / 0.690
-     - 0.554 to 0.605
-     - 0.262 / 0.267 / 0.270
-     - 0.028, 0.005
-     - runs/007-closure
+     - 0.613 / 0.644 / 0.679
+     - 0.537 to 0.601
+     - 0.258 / 0.265 / 0.273
+     - 0.023, 0.008
+     - runs/008-release
 
 Every port budget in the block's constraints counts from the mean clock arrival at
 the block's flip-flops, not from the clock pin, and so do the slacks of the sign-off.
 The chip's clock tree must therefore take each clock pin as a sink with the mean
-insertion delay of the table (1.507 ns on ``clk_core`` and 0.613 ns on ``clk_fabric``
+insertion delay of the table (1.492 ns on ``clk_core`` and 0.610 ns on ``clk_fabric``
 at the slow corner), and balance the chip's registers that launch into the block or
 capture from it to the pin's arrival plus that delay. A tree builder that reads the
 block's Liberty models finds the block's own delay on each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` and balances to it. Any other
 must be given the mean of the table.
 
-The block's delay more than doubles from the fast corner to the slow (0.660 to
-1.507 ns on ``clk_core``). A chip tree that matches it at the slow corner but scales
+The block's delay more than doubles from the fast corner to the slow (0.644 to
+1.492 ns on ``clk_core``). A chip tree that matches it at the slow corner but scales
 differently shows the difference as port skew at the other corners, so the chip
 should balance at the slow corner and check the fast and typical ones. Inside the
 block the registers at the ports (621 on ``clk_core``, 311 on ``clk_fabric``) lie
 close to the mean, as the last column shows. The SRAM clock pins arrive up to
-0.22 ns before the mean, which the sign-off's setup and hold checks include.
+0.25 ns before the mean, which the sign-off's setup and hold checks include.
 
 Port budgets and the frame bus
 ------------------------------
@@ -253,7 +254,7 @@ arrival. Inputs may change at the clock edge (a minimum delay of 0 ns) and outpu
 need no hold time outside the block. The slacks are the block's margin inside, with
 the specification's uncertainty and 5% derates.
 
-.. list-table:: Budgets and slack inside the block (runs/007-closure)
+.. list-table:: Budgets and slack inside the block (runs/008-release)
    :header-rows: 1
    :widths: 34 12 24 15 15
 
@@ -265,43 +266,43 @@ the specification's uncertainty and 5% derates.
    * - ``sample_data``, ``sample_valid``, ``epoch_strobe``
      - ``clk_core``
      - arrive 3.0 ns after the clock
-     - +0.325 ns
-     - +0.122 ns
+     - +0.360 ns
+     - +0.141 ns
    * - ``frame_in``
      - ``clk_core``
      - arrive 3.8 ns after the clock
-     - +2.064 ns
-     - +0.243 ns
+     - +2.138 ns
+     - +0.153 ns
    * - ``frame_out``
      - ``clk_core``
      - needed 3.4 ns before the next edge
-     - +2.907 ns
-     - +0.165 ns
+     - +2.891 ns
+     - +0.211 ns
    * - ``link_in_data``, ``link_in_first``, ``link_in_valid``, ``link_out_ready``
      - ``clk_fabric``
      - arrive 9.0 ns after the clock
-     - +7.342 ns
-     - +0.177 ns
+     - +7.250 ns
+     - +0.169 ns
    * - ``link_out_data``, ``link_out_first``, ``link_out_valid``, ``link_in_ready``
      - ``clk_fabric``
      - needed 9.0 ns before the next edge
-     - +8.599 ns
-     - +0.259 ns
+     - +8.517 ns
+     - +0.265 ns
    * - ``rst_core_n``, ``rst_fabric_n``
      - none
      - 7.52 ns from the pin to the synchronizers
-     - +4.923 ns (recovery)
+     - +4.681 ns (recovery)
      - not timed
    * - ``scan_in``, ``scan_out`` in shift
      - both
      - 16 ns each way (40% of 40 ns)
-     - +22.212 ns
-     - +0.142 ns
+     - +22.279 ns
+     - +0.114 ns
    * - Chains in shift, register to register
      - both
      - none
-     - +2.431 ns
-     - +0.128 ns
+     - +2.158 ns
+     - +0.126 ns
 
 The slacks are the worst of each port group in the sign-off's timing reports (mode
 ``func``, or ``shift`` for the scan rows). The block's worst setup path of all starts
@@ -330,12 +331,12 @@ its path from ``frame_out`` to its next register up to 3.4 ns.
      - ``u_frame.stage_one[136:0]``
      - x 1,649.28 to 1,800.48, y 1,357.02 to 1,561.14
      - 19 rows at a pitch of 11.34 um, 207.9 um down from the core's top edge
-     - runs/007-closure
+     - runs/008-release
    * - Two
      - ``u_frame.frame_out[136:0]``
      - x 1,649.28 to 1,800.48, y 22.68 to 226.80
      - 19 rows at a pitch of 11.34 um, 207.9 um up from the core's bottom edge
-     - runs/007-closure
+     - runs/008-release
 
 A row holds seven registers where the rows are cut short beside ``u_sbank1`` and
 ``u_links`` and their 40 um halos, and ten below or above them. The last row of each
@@ -362,7 +363,7 @@ The hand-off SPEF files of the slow, typical and fast corners are the same, beca
 the kit's extraction rules (the platform's rcx rules) have one model. The corners
 differ in their cells only. Note that the sign-off's own extraction, with the same
 rules, took 12% more wire capacitance at the slow corner and 12% less at the fast
-corner than at the typical one (639.2, 570.7 and 502.2 pF in ``runs/007-closure``).
+corner than at the typical one (655.7, 585.4 and 515.2 pF in ``runs/008-release``).
 A chip that wants the sign-off's margins must scale the block's wire capacitance the
 same way.
 
@@ -396,7 +397,7 @@ clock ports carry the 25 MHz shift clock, and both resets are held high, because
 every clock gate. Each ``scan_out`` is the last flip-flop of its chain gated with
 ``scan_en``, so it is low in functional operation.
 
-.. list-table:: Scan chains (runs/007-closure)
+.. list-table:: Scan chains (runs/008-release)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -488,14 +489,13 @@ and the density check over the block's outline are left to the chip.
 Open and waived items
 ---------------------
 
-The whole sign-off of ``runs/007-closure`` passed 28 checks and gave SIGNOFF FAIL, so
-the block is not signed off. Its one failed check is the record. The power (45.8 mW)
-and the wire length (3.77 m) differ by more than 2% from the figures that
-``runs/signoff.csv`` holds from ``runs/006-clean-signoff`` (47.9 mW and 3.67 m),
-because the layout has changed since they were recorded. The search goal is met,
-since the workload's search takes 9,349 cycles with two multipliers and the locked
-bound for two is 11,000. The project's own checks (scan shift, four-state, triplet spacing,
-utilization, clock report and the mutant proofs) passed on the same layout.
+The whole sign-off of ``runs/008-release`` passed 28 checks and gave SIGNOFF OPEN, so
+the block is not signed off. Its one open item is the mutant score below. The run
+wrote its main figures to ``runs/signoff.csv``, which later runs are held to. The
+search goal is met, since the workload's search takes 9,349 cycles with two
+multipliers and the locked bound for two is 11,000. The project's own checks (scan
+shift, four-state, triplet spacing, utilization, clock report and the mutant proofs)
+passed on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -504,39 +504,35 @@ utilization, clock report and the mutant proofs) passed on the same layout.
    * - Item
      - State
      - Source
-   * - The record of the main figures in ``runs/signoff.csv`` is that of the earlier
-       layout, so the record check fails on power and wire length.
-     - open
-     - runs/007-closure
-   * - The bench catches 24 of 30 mutants (80%, at least 85% asked) and 17 of 20 in
-       control (85%). The six survivors change no output. Five lie in one triplicated
+   * - The bench catches 24 of 30 mutants (80%, at least 85% asked) and 19 of 20 in
+       control (95%). The six survivors change no output. Five lie in one triplicated
        copy or its reset synchronizer and are outvoted by the other two, and one is
        the loader's saturation bit, which changes no value. ``make mutant-proofs``
        proves each of them masked on its smallest unit. The sign-off command replaces
        none of them, because each of its own proofs stops at a fixed 20-second CPU
        limit.
      - open, listed as a fault of the command (``tool:``)
-     - signoff/pending, runs/007-closure
+     - signoff/pending, runs/008-release
    * - DRC ran without the kit's extra rules, which take over an hour at this size,
        and without the density check. The GDS has no metal fill.
      - waived for the block, fill at the chip
-     - runs/007-closure
+     - runs/008-release
    * - The SRAMs are black boxes in DRC and LVS, checked only through the kit's views
      - as delivered by the kit
-     - runs/007-closure
+     - runs/008-release
    * - The kit's stricter antenna deck was not run
      - unchecked
-     - runs/007-closure
+     - runs/008-release
    * - Equivalence and the RTL check hold with ``scan_en`` and ``test_mode`` low only.
-       373 of 21,643 compare points rest on 64 random runs of 20,000 cycles.
+       377 of 21,643 compare points rest on 64 random runs of 20,000 cycles.
      - partial
-     - runs/007-closure
+     - runs/008-release
    * - The crossing check covers structure only, and the shift mode was not searched
      - partial
-     - runs/007-closure
+     - runs/008-release
    * - Power and drop at the typical corner only, static, without glitch power
      - estimate
-     - runs/007-closure
+     - runs/008-release
    * - The capture cycle (``test_mode`` high, ``scan_en`` low) is timed in neither
        mode, and no test patterns have been generated
      - unchecked
