@@ -75,3 +75,19 @@ followed.
      - 0 router violations
      - 0 (extra rules off)
      - 893,924 cells; 54.3%
+   * - 007-closure (48,984 cells)
+     - GDS and sign-off from a clean checkout, 28 checks passed
+     - +0.325
+     - 0
+     - +0.036 (fast)
+     - none before detailed routing; 0 router violations
+     - 0 (extra rules off)
+     - 895,535 cells; 54.3%
+   * - 008-release (48,984 cells)
+     - GDS and sign-off from a clean checkout, 28 checks passed, SIGNOFF OPEN
+     - +0.360
+     - 0
+     - +0.095 (fast)
+     - none before detailed routing; 0 router violations
+     - 0; 0 with the extra rules (a record, 60 minutes)
+     - 895,633 cells; 54.4%
