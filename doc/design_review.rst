@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reading it against the requirements, with
-each finding shown by a concrete failing case. A second round of cases came later from
-the same kind of reading. Nothing was run in either round. The table keeps the result:
-the case, its severity, what was changed and the test or run that covers it. Test
+The architecture was reviewed before design work by reading it against the
+requirements, with each finding shown by a concrete failing case. A second round of
+cases came later from the same kind of reading. Nothing was run in either round. Each
+table gives the case, its severity, what was changed and the test or run that covers
+it. Test
 names are runs of the top-level testbench (``+test=NAME``) or project scripts.
 
 First round
@@ -22,7 +23,7 @@ First round
    * - R1
      - blocking
      - Three voters over the same three nets are one function, so synthesis keeps one voter and one next-state cone for all three copies. One upset then reaches every copy and the copies sit side by side.
-     - Each copy (voter, next state, write decode, flops) is a kept instance ``*_tmr_a/_b/_c`` with every register kept, its own reset synchronizer output and an ungated clock.
+     - Each copy (voter, next state, write decode, flops) is a kept instance ``*_tmr_a/_b/_c`` with all registers kept, a separate reset synchronizer output and an ungated clock.
      - ``scripts/check_tmr_cones.py`` on the synthesized netlist in CI, seen to fail on a merged netlist; spacing report from the routed layout
    * - R2
      - serious
@@ -32,7 +33,7 @@ First round
    * - R3
      - serious
      - Two multipliers take about 9,400 cycles against the 7,200 goal, and their code spectrum overruns a 3,500-cycle guard. A one-chip code generator cannot load the code in 256 cycles.
-     - The plan's three multipliers were replaced by two at first synthesis, since two come nearer the cell estimate; their bound is 11,000 cycles. Guard minimum 4,800 with two (3,500 with three); four-chip code generator in the loader; a short guard skips the search and is reported.
+     - The three multipliers of the architecture were replaced by two at first synthesis, because two come nearer the cell estimate. Their bound is 11,000 cycles. The guard minimum is 4,800 cycles with two (3,500 with three), the loader has a four-chip code generator, and a short guard skips the search and is reported.
      - ``+test=slots`` (guards of ``GUARD_MIN - 1`` and ``GUARD_MIN``); ``FIGURE search_cycles`` of ``+test=workload``
    * - R4
      - serious
@@ -100,7 +101,7 @@ Second round
    * - S3
      - serious
      - The packet parser was single, so one upset in its state could write the same false value into all three configuration copies.
-     - The parser's control state is triplicated and each configuration copy is written by its own copy's decode.
+     - The parser's control state is triplicated and each configuration copy is written by the decode of the same copy.
      - ``scripts/check_tmr_cones.py``
    * - S4
      - serious
@@ -121,8 +122,8 @@ Second round
 Closure
 -------
 
-The first complete sign-off (``runs/006-clean-signoff``) left five findings of its
-own, which the closure work answered at their causes (``runs/007-closure``).
+The first complete sign-off (``runs/006-clean-signoff``) left five findings,
+which the closure work answered at their causes (``runs/007-closure``).
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +137,7 @@ own, which the closure work answered at their causes (``runs/007-closure``).
    * - C1
      - serious
      - Seven mutants survived the bench: a read reply one cycle early (no latency was specified), the loop updates fitted instead of checked, and six mutants that change no output (five outvoted in one triplicated copy, one saturation bit that never moves a value) which the sign-off command cannot replace, since its proofs stop at a fixed CPU limit.
-     - The read reply latency is specified and checked on every reply; the bench checks the loop updates in the fifth, sixth and seventh cycles; each masked mutant is proved masked on its smallest unit.
+     - The read reply latency is specified and checked on every reply. The bench checks the loop updates in the fifth, sixth and seventh cycles. Each masked mutant is proved masked on its smallest unit.
      - Every bench run; ``make mutant-proofs`` and ``make mutant-proof-cases``; ``signoff/pending``
    * - C2
      - serious
@@ -146,7 +147,7 @@ own, which the closure work answered at their causes (``runs/007-closure``).
    * - C3
      - serious
      - Setup after the clock tree read -1.49 ns: redrawing the triplication regions drew repair buffers up to 931 um into the copies' bands.
-     - Buffers that also drive logic outside their copy are split; each copy's reset synchronizer sits in its own bands.
+     - Buffers that also drive logic outside their copy are split, and each copy's reset synchronizer sits in the bands of that copy.
      - ``make stage-timing`` in ``runs/007-closure``
    * - C4
      - minor
@@ -165,11 +166,10 @@ Results
 Every bench run named above passes on the RTL and on the synthesized and routed
 netlists (sign-off run ``008-release``). The schedule check passes for
 both multiplier counts. The cone check passes on the synthesized netlist, and the
-spacing report on the routed layout gives 11.34 um between copies. For R6, global
-routing at the first sign-off showed 396 tracks over the derated capacity on 198
-edges, nearly all where the frame registers had packed at the mouth of the 80 um
-east corridor; after the closure changes (C2) nothing overflows before detailed
-routing, and the router finishes with no violations. For R11, the first synthesis gave
+spacing report on the routed layout gives 11.34 um between copies. For R6, the overflow
+at the first complete sign-off (C2) lay nearly all where the frame registers had
+packed at the mouth of the 80 um east corridor. After the closure changes nothing
+overflows before detailed routing, and the router finishes with no violations. For R11, the first synthesis gave
 50,902 cells with three multipliers and 48,730 with two, so the build has two. For
 C3, setup after the clock tree reads within 0.1 ns of the routed sign-off figure,
 and for C4 the tree has 9 levels and about 1.5 ns of insertion at the slow corner.

@@ -1,8 +1,7 @@
 Integration notes
 =================
 
-The modem is one hard block, ``ranging_modem``, of 1,839.36 by 1,587.60 um on IHP
-SG13G2. It has one supply pair, two asynchronous clocks with a reset each, and it
+The modem is one hard block, ``ranging_modem``, on IHP SG13G2. It has one supply pair, two asynchronous clocks with a reset each, and it
 passes the transmit frame bus from its north edge to its south edge in two register
 stages. We hand it over as GDS, an abstract LEF, Liberty models at the slow, typical
 and fast corners, the routed netlist, SPEF, the constraints of both modes and the
@@ -57,7 +56,7 @@ Floorplan):
 
 The tables below are generated from the routed DEF. A span is the range of pin
 centres along the edge, in um from the outline's lower-left corner. The pin placer
-ordered every bus by the block's placement and not by bit number, so the chip must
+ordered each bus by the block's placement and not by bit number. The chip must therefore
 connect each pin by its name in the LEF and must not assume bit order along an edge.
 
 .. include:: pin_map.rst
@@ -67,10 +66,10 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V at the
 slow corner, 1.32 V at the fast). The SRAMs' array supply ``VDDARRAY`` is joined to
-``VDD`` inside the block, so the chip sees no third net. The grid (``flow/pdn.tcl``)
+``VDD`` inside the block, and the chip sees no third net. The grid (``flow/pdn.tcl``)
 has:
 
-- Metal1 rails of 0.44 um along every row
+- Metal1 rails of 0.44 um along each row
 - vertical TopMetal1 straps of 4.0 um over the full height, from y = 8.68 to
   1,578.92 um, in 24 pairs at a pitch of 75.6 um, with ``VSS`` to the west and ``VDD``
   8.0 um east of it (centres from ``VSS`` at x = 33.76 um to ``VDD`` at
@@ -97,9 +96,9 @@ crosses the block and can land TopVia2 on each of them. We ask the chip for:
   block in every 300 um of its height
 - TopVia2 on every crossing with a TopMetal1 strap of the same net
 
-The block's drop figure treats every TopMetal1 strap as an ideal source over its
-whole length, so the drop along a strap between the chip's crossings is in the chip's
-share. With the highest strap current (2.42 mA, ``runs/008-release``) and the 0.021
+The block's drop figure treats each TopMetal1 strap as an ideal source over its
+whole length. The drop along a strap between the chip's crossings is therefore in the
+chip's share. With the highest strap current (2.42 mA, ``runs/008-release``) and the 0.021
 ohm per square that sign-off takes for TopMetal1, a strap fed only at its two ends
 would drop 2.5 mV (0.21%) at its middle. Crossings every 300 um keep that below
 0.1 mV.
@@ -152,14 +151,14 @@ stacks and the Metal1 rails. It does not include:
 - dynamic drop, because the analysis is static with the workload's mean current
 - glitch power, because the activity comes from a simulation without cell delays
 - the slow and fast corners, because power was analysed at the typical corner only
-- the SRAMs' own grids, because each SRAM is a black box whose current enters at its
+- the SRAMs' internal grids, because each SRAM is a black box whose current enters at its
   supply pins
 
 The power, current and drop figures are estimates. They rest on the typical corner
 alone, and the SRAMs' share on the scalar energies per access of the kit's SRAM
 Liberty. The kit has SRAM Liberty at all three corners (1.08 V 125 C, 1.2 V 25 C,
-1.32 V -55 C), so the timing figures below are not estimates. Note that the fast SRAM view is
-characterized at -55 C and stands in the -40 C fast corner of the standard cells.
+1.32 V -55 C), and the timing figures below are therefore not estimates. Note that the fast SRAM view is
+characterized at -55 C and stands in for the -40 C fast corner of the standard cells.
 
 Clocks
 ------
@@ -184,19 +183,19 @@ Clocks
      - 0.6 ns
      - 0.05 ns
 
-The two clocks are asynchronous. Every crossing inside the block is a Gray-coded
-pointer or a two-stage synchronizer, bounded to one core period, so the chip needs no
-phase or frequency relation between them. The block's constraints add 5% derates for
+The two clocks are asynchronous. Each crossing inside the block is a Gray-coded
+pointer or a two-stage synchronizer, bounded to one core period. The chip therefore
+needs no phase or frequency relation between them. The block's constraints add 5% derates for
 on-chip variation.
 
 The ``clk_core`` tree starts at the pin in the middle of the west edge and has at
 most nine levels of buf_4, buf_8 and buf_16, with the four clock gates inside it.
-``clk_fabric`` has its own tree from the east edge. The table gives the clock arrival
+``clk_fabric`` has a separate tree from the east edge. The table gives the clock arrival
 at every clock pin, without derates, from ``scripts/clock_report.tcl`` (one corner a
 session) on the routed DEF with the sign-off's extraction of that corner. The
 flip-flops' figures are taken from the sign-off's timing reports, since the clock
 report counts the SRAMs among the registers, and their means equal the sign-off's
-own clock reference. The port registers are the flip-flops at which a path from a
+clock reference. The port registers are the flip-flops at which a path from a
 data input ends or from which a path to a data output starts.
 
 .. list-table:: Clock insertion delay from the pin, without derates (ns)
@@ -228,18 +227,17 @@ data input ends or from which a path to a data output starts.
      - 0.023, 0.008
      - runs/008-release
 
-Every port budget in the block's constraints counts from the mean clock arrival at
+All port budgets in the block's constraints count from the mean clock arrival at
 the block's flip-flops, not from the clock pin, and so do the slacks of the sign-off.
 The chip's clock tree must therefore take each clock pin as a sink with the mean
-insertion delay of the table (1.492 ns on ``clk_core`` and 0.610 ns on ``clk_fabric``
-at the slow corner), and balance the chip's registers that launch into the block or
+insertion delay of the table at the slow corner, and balance the chip's registers that launch into the block or
 capture from it to the pin's arrival plus that delay. A tree builder that reads the
-block's Liberty models finds the block's own delay on each clock pin as
+block's Liberty models finds the block's delay on each clock pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` and balances to it. Any other
 must be given the mean of the table.
 
-The block's delay more than doubles from the fast corner to the slow (0.644 to
-1.492 ns on ``clk_core``). A chip tree that matches it at the slow corner but scales
+The block's delay on ``clk_core`` more than doubles from the fast corner to the
+slow. A chip tree that matches it at the slow corner but scales
 differently shows the difference as port skew at the other corners, so the chip
 should balance at the slow corner and check the fast and typical ones. Inside the
 block the registers at the ports (621 on ``clk_core``, 311 on ``clk_fabric``) lie
@@ -306,17 +304,16 @@ the specification's uncertainty and 5% derates.
 
 The slacks are the worst of each port group in the sign-off's timing reports (mode
 ``func``, or ``shift`` for the scan rows). The block's worst setup path of all starts
-at ``sample_valid``, so the sample stream's 3.0 ns is the budget that the chip must
+at ``sample_valid``, so the sample stream's budget is the one that the chip must
 hold most strictly.
 
-The 137-bit frame bus enters at ``frame_in`` and leaves at ``frame_out`` exactly two
+The 137-bit frame bus enters at ``frame_in`` and leaves at ``frame_out`` two
 ``clk_core`` cycles later. Both stages are plain registers without reset
 (``u_frame``), so the bus keeps running through a core reset. Each stage is placed as
 a fixed array beside its pins, stage one below the north pins and stage two above the
 south pins, in every third row, so that the two rows between are left to the input
 and hold buffers of the bus. The 137 wires between the stages run once down the east
-corridor. The chip's path into ``frame_in`` may take up to 3.8 ns from the clock, and
-its path from ``frame_out`` to its next register up to 3.4 ns.
+corridor.
 
 .. list-table:: Frame bus stages
    :header-rows: 1
@@ -348,11 +345,11 @@ Derates and the timing views
 The block was signed off with 5% derates for on-chip variation on cell and net
 delays (0.95 early, 1.05 late), and the chip must apply the same 5% derates to the
 block's Liberty models. The models' clock-to-output arcs are written without the
-derates, so the chip's own derates on cell delays cover them. The setup and hold arcs
+derates, and the chip's derates on cell delays cover them. The setup and hold arcs
 of the input ports already include the derates, so the chip must not derate those
 checks a second time.
 
-The models count every port delay from the clock at the block's clock pin, and the
+The models count each port delay from the clock at the block's clock pin, and the
 block's clock tree latency is inside them. They also give that latency on each clock
 pin as ``min_clock_tree_path`` and ``max_clock_tree_path``. A chip that times the
 block through its models therefore adds no latency of its own for the block's tree.
@@ -361,7 +358,7 @@ so the two agree only when the chip's tree is balanced as the Clocks section ask
 
 The hand-off SPEF files of the slow, typical and fast corners are the same, because
 the kit's extraction rules (the platform's rcx rules) have one model. The corners
-differ in their cells only. Note that the sign-off's own extraction, with the same
+differ in their cells only. Note that the sign-off's extraction, with the same
 rules, took 12% more wire capacitance at the slow corner and 12% less at the fast
 corner than at the typical one (655.7, 585.4 and 515.2 pF in ``runs/008-release``).
 A chip that wants the sign-off's margins must scale the block's wire capacitance the
@@ -371,7 +368,7 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through a two-stage
-synchronizer in their own domain. The chip may assert either at any time and in any
+synchronizer in their domain. The chip may assert either at any time and in any
 order, and needs no sequencing between them. Both clocks must run during a reset,
 because the release and the flushing of the FIFOs take clock edges. The full
 behaviour is in the interface note (Ranging modem interface, Resets). In short:
@@ -384,8 +381,8 @@ behaviour is in the interface note (Ranging modem interface, Resets). In short:
 - A fabric reset alone clears the fabric halves of both FIFOs. Configuration, tables
   and the running slot are kept, and new packets wait in the core's queues.
 
-The reset pins have no clocked budget. They are bounded by 7.52 ns to the
-synchronizers and have no hold relation, so the chip may drive them from any domain.
+The reset pins have no clocked budget. They are bounded to the synchronizers as in
+the table of budgets and have no hold relation, so the chip may drive them from any domain.
 
 Test
 ----
@@ -394,7 +391,7 @@ Test
 which is what the functional constraints assume. For shifting both are high, both
 clock ports carry the 25 MHz shift clock, and both resets are held high, because with
 ``test_mode`` high they reach every register's clear pin directly. ``scan_en`` opens
-every clock gate. Each ``scan_out`` is the last flip-flop of its chain gated with
+all clock gates. Each ``scan_out`` is the last flip-flop of its chain gated with
 ``scan_en``, so it is low in functional operation.
 
 .. list-table:: Scan chains (runs/008-release)
@@ -467,19 +464,19 @@ Keep-outs and the abstract
 --------------------------
 
 The abstract LEF (``ranging_modem.lef`` of the hand-off views) is written from the
-routed database. It gives the outline as a block of 1,839.36 by 1,587.60 um, the
+routed database. It gives the outline of the block, the
 signal pins on Metal2 and Metal3 at the edges with their antenna areas, and the
 supply pins on TopMetal1, and it obstructs Metal1 to TopMetal1 over the whole
 outline. The chip therefore:
 
 - routes nothing on Metal1 to TopMetal1 over the block, and may use TopMetal2 there
   for its grid and for signals
-- reaches each signal pin from outside the outline on the pin's own layer
+- reaches each signal pin from outside the outline on the pin's layer
 - lands its grid on the TopMetal1 supply pins from TopMetal2, as above
 
 The block's rows start 20.16 um inside its outline in x and 22.68 um in y, and only
 the supply ring and the wires from the pins lie in that margin, so the block needs no
-placement halo for its own rules. The chip must still leave room at the pin spans for
+placement halo for its rules. The chip must still leave room at the pin spans for
 its wires to fan in. The 137 frame pins on each of the north and south edges stand as
 close as 0.96 um, two Metal2 tracks.
 
@@ -493,7 +490,7 @@ The whole sign-off of ``runs/008-release`` passed 28 checks and gave SIGNOFF OPE
 the block is not signed off. Its one open item is the mutant score below. The run
 wrote its main figures to ``runs/signoff.csv``, which later runs are held to. The
 search goal is met, since the workload's search takes 9,349 cycles with two
-multipliers and the locked bound for two is 11,000. The project's own checks (scan
+multipliers and the locked bound for two is 11,000. The project's checks (scan
 shift, four-state, triplet spacing, utilization, clock report and the mutant proofs)
 passed on the same layout.
 
@@ -509,7 +506,7 @@ passed on the same layout.
        copy or its reset synchronizer and are outvoted by the other two, and one is
        the loader's saturation bit, which changes no value. ``make mutant-proofs``
        proves each of them masked on its smallest unit. The sign-off command replaces
-       none of them, because each of its own proofs stops at a fixed 20-second CPU
+       none of them, because each of its proofs stops at a fixed 20-second CPU
        limit.
      - open, listed as a fault of the command (``tool:``)
      - signoff/pending, runs/008-release

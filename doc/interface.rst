@@ -4,9 +4,7 @@ Ranging modem interface
 The modem is seen from outside through four groups of ports: the sample stream and
 epoch strobe on the west edge, the two packet links to the payload processor on the
 east edge, the frame bus that passes from north to south, and the test ports on the
-south edge. This note gives every port, packet, register and table entry, and the
-outcome wherever two requests can meet on one resource. Bits are numbered from 0,
-and every signed field is two's complement.
+south edge. Bits are numbered from 0, and signed fields are two's complement.
 
 Ports
 -----
@@ -103,7 +101,7 @@ Ports
      - out
      - 137
      - core
-     - ``frame_in`` delayed by exactly two ``clk_core`` cycles
+     - ``frame_in`` delayed by two ``clk_core`` cycles
    * - ``scan_in``
      - in
      - 8
@@ -118,7 +116,7 @@ Ports
      - in
      - 1
      - static
-     - Scan shift enable; also opens every clock gate
+     - Scan shift enable, which also opens all clock gates
    * - ``test_mode``
      - in
      - 1
@@ -127,8 +125,8 @@ Ports
 
 A transfer on a link happens in every ``clk_fabric`` cycle in which valid and ready
 are both high. The sender may not withdraw a word it offers until it is taken, except
-through its own reset. ``sample_valid`` may be high at most every second core cycle;
-the nominal rate is 20.46 Msps, one sample every 6.5 core cycles on average.
+through its own reset. ``sample_valid`` may be high at most every second core cycle.
+The nominal rate is 20.46 Msps, one sample every 6.5 core cycles on average.
 
 Every input is sampled on the rising edge of its clock. ``scan_en`` and ``test_mode``
 are held low in functional operation.
@@ -179,13 +177,13 @@ Inbound packets
 The parser handles a malformed stream as follows, and counts each case in
 ``STATUS.packet_errors``:
 
-- a header with any other type is dropped;
-- a word with ``first`` high that arrives before the open packet is complete ends that
-  packet, which is dropped without any effect, and starts a new packet;
-- a word with ``first`` low while no packet is open is dropped.
+- A header with any other type is dropped.
+- A word with ``first`` high that arrives before the open packet is complete ends that
+  packet, which is dropped without any effect, and starts a new packet.
+- A word with ``first`` low while no packet is open is dropped.
 
-Every stray word counts as an error, including the payload words after a header of
-unknown type; a header of unknown type that also cuts an open packet counts twice.
+Each stray word counts as an error, including the payload words after a header of
+unknown type. A header of unknown type that also cuts an open packet counts twice.
 Words discarded after a reset, and a packet dropped because of a fabric reset, are
 not counted. A packet that is complete but still waits for a table or the reply
 buffer is carried out even if a fabric reset comes.
@@ -241,7 +239,7 @@ index below 1,024 is a delay of that many samples of the preamble behind the sta
 of the capture window; an index ``m`` of 1,024 or more is an advance of ``2048 - m``
 samples.
 
-The time tag gives the tracking channel's phases latched exactly two core cycles after
+The time tag gives the tracking channel's phases latched two core cycles after
 the cycle in which ``epoch_strobe`` is sampled high. The epoch count is the number of
 strobes since the core reset, modulo 65,536, counting the one that made the tag, so
 the first tag carries 1. Tracking valid is high when the channel is tracking the
@@ -258,10 +256,10 @@ Outbound order
 Each FIFO holds eight words. The search result and read data queues hold one
 packet each. Packets are never interleaved. When more than one packet is waiting at a packet
 boundary, a time tag goes first, then a search result, then read data. Packets of one
-kind leave in the order in which they were made. The time-tag queue holds four tags;
-a tag that finds it full is dropped, and the epoch count of the next tag shows the
+kind leave in the order in which they were made. The time-tag queue holds four tags.
+A tag that finds it full is dropped, and the epoch count of the next tag shows the
 gap. The search result and read data queues stall the sequencer and the parser when
-full, so no result or reply is ever lost.
+full, and no result or reply is lost.
 
 Read replies
 ~~~~~~~~~~~~
@@ -290,7 +288,7 @@ table in the cycle that starts at the edge that took the header (cycle ``T``).
      - 9
 
 The parser is granted the table in the first cycle, from cycle ``T`` on, in which the
-sequencer does not ask for that table and no access is using it, and every cycle of
+sequencer does not ask for that table and no access is using it, and each cycle of
 waiting adds one cycle to the latency. An access uses its table in the cycles after the
 one in which it is granted: one cycle for a schedule entry, four for a link record (a
 read or a load) and one for the write-back. The sequencer asks for the schedule entry at
@@ -340,7 +338,7 @@ is loaded into the ``link_out`` register, and ``link_out_valid`` rises, at the t
 ``clk_fabric`` edge after it, unless words ahead of it are still in the FIFO or the
 register holds a word that is not taken at that edge. Each crossing goes through a
 two-stage synchronizer, so in silicon it can take one more edge of the receiving clock
-when the two clock edges nearly meet. A simulation without timing never shows that.
+when the two clock edges nearly meet. A simulation without timing does not show that.
 
 For example, a ``SCHEDULE_READ`` taken on ``link_in`` at fabric edge ``F``, with the
 parser, the table and the outbound path idle, is taken by the parser at the third core
@@ -451,7 +449,7 @@ Four 64-bit words for each of the 64 links. Bits not named are stored as written
 Valid bits
 ~~~~~~~~~~
 
-Every schedule entry and link record has a valid bit. The core reset clears all of
+Each schedule entry and link record has a valid bit. The core reset clears all of
 them, because a reset can cut a record write in half and the SRAMs are not cleared.
 A complete ``SCHEDULE_WRITE`` or ``LINK_WRITE`` sets the entry's bit. The sequencer
 skips a slot whose entry or record is not valid and reports it with the
@@ -496,7 +494,7 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in
-its own domain. Both clocks are expected to run during a reset.
+its domain. Both clocks are expected to run during a reset.
 
 A core reset alone clears the sequencer, the configuration registers, the valid bits,
 the search and tracking state and the time-tag count. It leaves the frame pipeline
@@ -504,12 +502,12 @@ running, so ``frame_out`` keeps following ``frame_in``. The core half of each FI
 stops, and the words in both FIFOs are discarded. ``link_in_ready`` falls within
 three fabric cycles of the reset and stays low until the core has left reset and
 the inbound FIFO is empty again. ``link_out_valid`` falls at once and stays low until
-a new packet is sent. An outbound packet that was being sent is cut; the receiver
+a new packet is sent. An outbound packet that was being sent is cut, and the receiver
 must discard words up to the next first word.
 
 A fabric reset alone clears the fabric half of both FIFOs. ``link_in_ready`` and
-``link_out_valid`` are low during it. The core sees the reset through a synchronizer:
-the parser drops the packet it had open, the outbound arbiter drops the packet it was
+``link_out_valid`` are low during it. The core sees the reset through a synchronizer.
+The parser drops the packet it had open, the outbound arbiter drops the packet it was
 sending if any of its words had entered the FIFO (a packet not yet started stays
 queued), and both FIFOs are emptied. Configuration, tables and the running slot are
 kept, and packets made while the fabric is in reset wait in the core's queues.
@@ -519,18 +517,19 @@ After either reset, the parser discards inbound words up to the next word with
 is taken if ``link_in_ready`` is high in that cycle, and is treated like any other.
 
 The FIFO pointers are never cleared asynchronously by the other domain's reset. The
-half that is in reset stops, and the running half empties the FIFO by moving its own
-pointer to the other's; both pointers are cleared only while both domains are in
+half that is in reset stops, and the running half empties the FIFO by moving its
+pointer to the other's. Both pointers are cleared only while both domains are in
 reset. A word is therefore never changed under a reader that is not in reset.
 
 Test mode
 ---------
 
 With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins act
-directly, and every SRAM enable is held low, so shifting never writes a table or a
+directly, and all SRAM enables are held low, so shifting cannot write a table or a
 bank. A reset in test mode clears what it clears in functional mode, at once, and
 a pulse shorter than a clock period is enough. Packets are still parsed in test mode,
 but their table writes leave the SRAMs unchanged. Read requests are answered with the
-latency given under Read replies. With ``scan_en`` high every clock gate is open. Eight scan chains run from
+latency given under Read replies. With ``scan_en`` high all clock gates are open.
+Eight scan chains run from
 ``scan_in[k]`` to ``scan_out[k]``; chain 7 holds the flip-flops clocked by
 ``clk_fabric`` and chains 0 to 6 those clocked by ``clk_core``.

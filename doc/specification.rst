@@ -10,9 +10,9 @@ through the block in two register stages.
 
 The block is one flat partition, ``ranging_modem``, on IHP SG13G2, signed off at
 133 MHz (``clk_core``, 7.52 ns) with eight SRAMs and about 49,000 standard cells
-(below). The
-packet links run on ``clk_fabric`` at 50 MHz, asynchronous to the core. The ports,
-packets and registers are given in the interface note (Ranging modem interface).
+(below). The packet links run on ``clk_fabric`` at 50 MHz, asynchronous to the
+core. The ports, packets and registers are given in the interface note (Ranging
+modem interface).
 
 Units
 -----
@@ -55,10 +55,11 @@ wrapper modules.
 Cell budget
 ~~~~~~~~~~~
 
-The requirements estimate about 32,000 standard cells. The first synthesis with every
-register kept gave 50,902 cells with three twiddle multipliers and 48,730 with two, so
-the block is built with two multipliers and planned at about 49,000 cells. The
-frozen RTL synthesizes to 48,992 cells (6,533 registers). By unit, with the logic
+The requirements estimate about 32,000 standard cells. The first synthesis with all
+registers kept gave 50,902 cells with three twiddle multipliers and 48,730 with two.
+The block is therefore built with two multipliers and planned at about 49,000
+cells. The frozen RTL has 6,533
+registers, and its cells are counted by unit below, with the logic
 counted to the unit whose registers it feeds (``scripts/cells_by_unit.py`` on the
 synthesized netlist):
 
@@ -99,8 +100,8 @@ synthesized netlist):
      - 48,992
      -
 
-The estimate is exceeded mainly by the triplicated copies, each kept with every
-register and its own voters, and by the multiplier lane. The ceiling of the
+The estimate is exceeded mainly by the triplicated copies, each kept with all its
+registers and voters, and by the multiplier lane. The ceiling of the
 sign-off limits is 64,000 cells.
 
 Memories
@@ -125,7 +126,7 @@ Memories
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - Link table, four words a link at addresses ``4 * link + word``
 
-Every SRAM read is registered in a flop placed at the macro's pins, so a read
+Each SRAM read is registered in a flop placed at the macro's pins. A read therefore
 returns its data two cycles after the address is presented. A_BIST_EN is tied low,
 A_DLY high and the bit masks high. In test mode the memory enables are held low.
 
@@ -134,18 +135,18 @@ Transform banks
 
 A point index ``n`` has 11 bits, read as five radix-4 digits ``d0 = n[10:9]``,
 ``d1 = n[8:7]``, ``d2 = n[6:5]``, ``d3 = n[4:3]``, ``d4 = n[2:1]`` and the bit
-``n[0]``. Point ``n`` lives in bank ``(d0 + d1 + d2 + d3 + d4) mod 4`` at word address
+``n[0]``. Point ``n`` is stored in bank ``(d0 + d1 + d2 + d3 + d4) mod 4`` at word address
 ``n[10:3]``. The word also holds point ``n ^ 1``: bits 11:0 hold I and bits 23:12 Q
 of the point with ``n[0] = 0``, and bits 35:24 and 47:36 those of ``n[0] = 1``.
 
 Any set of points that differ only in one digit lies in four different banks, and the
-eight points with one word address lie in four different banks, so every pass reads
-one word from every bank in each beat.
+eight points with one word address lie in four different banks. Each pass therefore
+reads one word from each bank in a beat.
 
 Spectrum banks
 ~~~~~~~~~~~~~~
 
-Point ``n`` of the code spectrum lives at word address ``n[10:3]``, in ``u_sbank0``
+Point ``n`` of the code spectrum is stored at word address ``n[10:3]``, in ``u_sbank0``
 when ``n[2] = 0`` and ``u_sbank1`` otherwise. Within the word, point ``n[1:0] = k``
 has I in bits ``16k+7 : 16k`` and Q in bits ``16k+15 : 16k+8``.
 
@@ -153,8 +154,8 @@ Arithmetic
 ----------
 
 All of it is bit-exact to the reference model (``model/``). Rounding is always half
-up, computed as ``(v + 2^(s-1)) >> s`` with an arithmetic shift, and every result is
-saturated to its width.
+up, computed as ``(v + 2^(s-1)) >> s`` with an arithmetic shift, and all results are
+saturated to their width.
 
 Doppler removal and widening
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,9 +171,9 @@ A sample ``s = sI + j sQ`` is mixed with the phasor at ``m = phi[31:24]``:
 (scale 16) after the phasor's scale of 128.
 
 The loader's NCO starts with ``phi = 0`` and ``step48 = doppler << 16`` in the cycle
-of the first sample of the capture window. In every core cycle after that,
+of the first sample of the capture window. In each core cycle after that,
 ``phi += step48[47:16]`` and ``step48 += sign_extend(doppler_rate)``. Each sample is
-mixed with the ``phi`` of its own cycle.
+mixed with the ``phi`` of its cycle.
 
 Code
 ~~~~
@@ -193,14 +194,14 @@ Twiddles
 - ``wr[k] = clamp(floor(128 cos(2 pi k / 2048) + 0.5), -127, 127)``
 - ``wi[k] = clamp(floor(-128 sin(2 pi k / 2048) + 0.5), -127, 127)``
 
-A twiddle of one (``k = 0``) is bypassed: the value is multiplied by exactly 128
-instead of by 127. Every product keeps the scale of 128 until the pass's rounding.
+A twiddle of one (``k = 0``) is bypassed: the value is multiplied by 128
+instead of by 127. Each product keeps the scale of 128 until the pass's rounding.
 
 Forward transform
 ~~~~~~~~~~~~~~~~~
 
-Decimation in frequency in place: five radix-4 passes on the digits ``d0`` to ``d4``
-in that order, then one radix-2 pass on ``n[0]``. Natural order in, and the output
+The forward transform is decimation in frequency in place, with five radix-4 passes
+on the digits ``d0`` to ``d4`` in that order and then one radix-2 pass on ``n[0]``. Natural order in, and the output
 position with digits ``(d0, d1, d2, d3, d4, b)`` holds frequency
 ``k = d0 + 4 d1 + 16 d2 + 64 d3 + 256 d4 + 1024 b``.
 
@@ -218,7 +219,7 @@ zero, and ``j = n mod Q`` is the same for all four. With exact integer sums
 the real and imaginary parts. That is a scaling of 1/4.
 
 The radix-2 pass writes ``sat12((x0 + x1 + 1) >> 1)`` to ``n`` and
-``sat12((x0 - x1 + 1) >> 1)`` to ``n ^ 1``, for every even ``n``.
+``sat12((x0 - x1 + 1) >> 1)`` to ``n ^ 1``, for each even ``n``.
 
 Code spectrum
 ~~~~~~~~~~~~~
@@ -233,12 +234,12 @@ Multiply and inverse transform
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The inverse is decimation in time with conjugate twiddles, digit-reversed in and
-natural order out: the radix-2 pass on ``n[0]`` first, then radix-4 passes on ``d4``,
-``d3``, ``d2``, ``d1`` and ``d0``.
+natural order out. The radix-2 pass on ``n[0]`` comes first, then radix-4 passes on
+``d4``, ``d3``, ``d2``, ``d1`` and ``d0``.
 
 The code-spectrum multiply is folded into the radix-2 pass, whose twiddles are all
 one. For each even ``n``, with ``X`` from the transform banks and ``C`` from the
-spectrum banks, ``z = X conj(C)`` exactly, then ``n`` gets ``sat12((z0 + z1 + 4) >> 3)``
+spectrum banks, ``z = X conj(C)`` without rounding, then ``n`` gets ``sat12((z0 + z1 + 4) >> 3)``
 and ``n ^ 1`` gets ``sat12((z0 - z1 + 4) >> 3)``. The shift of 3 is the pass's 1/2 and
 a product scaling of 1/4. A preamble at a quarter of full scale then gives a peak of
 about 64 in each part, and one at a sixteenth still about 16 (the weak-signal case of
@@ -269,11 +270,11 @@ Transform schedule
 
 The engine works in beats. In radix-4 and radix-2 passes a beat reads one word from
 each of the four banks in one cycle and writes the four result words back, in place,
-exactly ``L = 11`` cycles later, counted from the cycle in which the read address is
+``L = 11`` cycles later, counted from the cycle in which the read address is
 presented to the cycle in which the write is presented; the registered reads lie
-inside these 11 cycles. A single-port bank must never be read and written in one
-cycle, so ``L mod B`` must not be zero for any beat length ``B`` in use (2, 3 and 4);
-11 suits all three.
+inside these 11 cycles. A single-port bank cannot be read and written in one
+cycle. ``L mod B`` must therefore not be zero for any beat length ``B`` in use (2, 3
+and 4), and 11 suits all three.
 
 .. list-table::
    :header-rows: 1
@@ -299,8 +300,8 @@ first cycle of the beat, bank 2 in the second and bank 3 in the third (with two
 multipliers, one bank a cycle), and writes each word 11 cycles after its read. It
 reads both spectrum words of the address in the beat's first cycle.
 
-A pass starts reading in the cycle after the previous pass's last write, so a pass of
-256 beats of ``B`` cycles takes ``256 B + 11 - B`` cycles (522 for two-cycle beats),
+A pass starts reading in the cycle after the previous pass's last write. A pass of
+256 beats of ``B`` cycles therefore takes ``256 B + 11 - B`` cycles (522 for two-cycle beats),
 and the multiply pass ``256 B + 11`` with its stagger. The first pass of a search
 starts reading within 10 cycles of the cycle that takes the last captured sample,
 the loader's zero word included; the peak search reports within 10 cycles of the last
@@ -309,9 +310,9 @@ write of the last pass.
 Search cycle budget
 ~~~~~~~~~~~~~~~~~~~
 
-Counted from the cycle that takes the last preamble sample to the first word of the
-``SEARCH_RESULT`` on ``link_out``. The bound is 7,200 cycles with three multipliers
-and 11,000 with two. This build has two, so its bound is 11,000 cycles. The steps
+The search is counted from the cycle that takes the last preamble sample to the
+first word of the ``SEARCH_RESULT`` on ``link_out``. The bound is 7,200 cycles with
+three multipliers and 11,000 with two, and this build has two. The steps
 with three multipliers are:
 
 .. list-table::
@@ -335,7 +336,7 @@ with three multipliers are:
      - 6,560
 
 With two multipliers, as built, the radix-4 passes take 768 + 9 cycles and the
-multiply pass 1,024 + 11, 9,366 cycles in all, against 11,000. The model's schedule check
+multiply pass 1,024 + 11, 9,366 cycles in all. The model's schedule check
 (``model/check_schedule.py``) gives these counts.
 
 The code spectrum of the next slot takes the 256-cycle code load and six passes,
@@ -371,7 +372,7 @@ A slot whose channel did not track writes nothing back.
 The slot's timing in detail:
 
 - The guard starts in the cycle after the last record word arrives and lasts
-  exactly ``guard`` cycles. Burst sample 0 is the first sample after it.
+  ``guard`` cycles. Burst sample 0 is the first sample after it.
 - Capture starts at the first sample whose burst index is at least
   ``capture_offset`` once the code spectrum is ready, so a late spectrum cannot hang
   the slot. A window that does not fit in the burst still completes with its search.
@@ -388,7 +389,7 @@ Tracking
 --------
 
 The tracking channel has a carrier NCO (32-bit phase and a 16-bit cycle count) and a
-code NCO (10-bit chip count, 0 to 1,022, and a 32-bit fraction). Both advance in every
+code NCO (10-bit chip count, 0 to 1,022, and a 32-bit fraction). Both advance in each
 core cycle while the channel tracks and hold otherwise.
 
 Alignment
@@ -428,14 +429,14 @@ the ``LOOP`` register, less one each for the carrier while not locked:
 The update of a dump takes effect in three steps: the lock count and carrier
 integrator change in the fifth cycle after the wrap cycle, the carrier step and code
 correction in the sixth, and the code step in the seventh. Each NCO advances with
-the step it holds in its own cycle.
+the step it holds in the same cycle.
 
 The code loop has a proportional path beside its integrator, because an integrator
 alone on the code rate makes a loop that swings by half a chip instead of settling.
 The discriminator is not normalized, so the loop gain follows the signal amplitude:
 ``code_shift`` near ``log2(A) - 3`` for a widened amplitude ``A`` settles within about
 0.08 chip in seven code periods (6 at a quarter of full scale). With two samples a chip
-the early-minus-late output is blind over a band about 0.4 chip wide, so a residual of
+the early-minus-late output is blind over a band about 0.4 chip wide, and a residual of
 about 0.05 chip remains. The proportional term is zero until the first dump and is not
 carried over in word 3.
 ``CODE_STEP = 330357259`` is 10.23 MHz in chips per core cycle times 2^32. The shift of
@@ -448,15 +449,15 @@ Triplication
 
 Configuration registers, the sequencer's state (state machine, slot index, timers,
 parser control), and the tracking loops' state (integrators, NCO step words, loop mode
-and lock counter) are triplicated. Each copy, with its own voter, next-state and write
+and lock counter) are triplicated. Each copy, with its voter, next-state and write
 decode logic and flops, is one instance of a copy module named with the suffix
-``_tmr_a``, ``_tmr_b`` or ``_tmr_c``, whose hierarchy synthesis keeps with every register.
+``_tmr_a``, ``_tmr_b`` or ``_tmr_c``, whose hierarchy synthesis keeps with all its registers.
 Untriplicated inputs enter at the copy's ports; untriplicated logic reads the copy-A
-voter. Each copy has its own reset synchronizer output, and triplicated flops are on
+voter. Each copy has a separate reset synchronizer output, and triplicated flops are on
 ungated clocks.
 
 The parser's control state (state, packet type, address and word count) is in the
-copies too, and each configuration copy is written by its own copy's decode, so one
+copies too, and each configuration copy is written by the decode of the same copy, so one
 upset in the parser cannot write the same false value into all three. Data words stay
 single.
 
@@ -465,13 +466,13 @@ physical implementation (Optimal Physical Implementation of Radiation Tolerant
 High-Speed Digital ICs in Deep-Submicron Technologies, section 2.2). Inside each zone
 with triplicated logic the rows repeat as two rows for copy A, three free, two for B,
 three free, two for C, three free (15 rows, 56.7 um). Bands of different copies are
-at least three rows (11.34 um) apart, above the 10 um that the specification asks
+at least three rows (11.34 um) apart, above the 10 um required
 between copies.
 
 Clocks, resets and scan
 -----------------------
 
-``clk_core`` clocks everything but the fabric halves of the two FIFOs. Every crossing
+``clk_core`` clocks everything but the fabric halves of the two FIFOs. Each crossing
 is a Gray pointer or a two-stage synchronizer behind the ``sync_cell`` wrapper. Clock
 gates are sg13g2_slgcp_1 behind ``clock_gate``, with the test enable on ``scan_en``,
 one for each of ``u_loader``, ``u_transform``, ``u_peak`` and ``u_track``. Reset
@@ -489,9 +490,9 @@ The eight SRAMs cover 612,000 um2. From top to bottom: the spectrum banks, chann
 permutation networks, twiddle tables, bank registers, peak search),
 ``u_tbank2`` and ``u_tbank3`` with pins up, channel X3 (sequencer and configuration),
 and ``u_links`` and ``u_schedule`` with pins up along the bottom edge. The loader,
-tracking channel and tagger sit west of the bank cluster beside the sample pins; the
-frame bus has its own corridor along the east edge; ``u_link`` sits at the east edge
-beside the link pins. Signals use Metal1 to Metal5, the grid Metal1, Metal5 and
+tracking channel and tagger sit west of the bank cluster beside the sample pins. The
+frame bus has a separate corridor along the east edge, and ``u_link`` sits at the east
+edge beside the link pins. Signals use Metal1 to Metal5, the grid Metal1, Metal5 and
 TopMetal1.
 
 The sizes follow from the frozen RTL's synthesis: 716,191 um2 of standard cells and
@@ -504,7 +505,7 @@ the column ``u_tbank1``/``u_tbank3`` and the east corridor of 106 um. The banks'
 outer edges lie on the global router's 7.2 um grid, so that no gcell beside them is
 a sliver.
 
-- Macro halos are 40 um on every pin edge. The other edges get a 5 um placement ring,
+- Macro halos are 40 um on each pin edge. The other edges get a 5 um placement ring,
   because fill cells closer than that to an SRAM's array well break the well-spacing
   rule NW.b1.
 - Soft placement blockages keep the channels between the SRAMs of a row, the east
@@ -529,7 +530,7 @@ Clock tree
 ``clk_core`` enters at the middle of the west edge. The tree is built from buf_4,
 buf_8 and buf_16 with clusters of at most eight sinks (the cells' fanout limit), and
 with no set distance between buffers. A distance of 100 um, which the tree builder
-raised to 40 rows, put a buffer every 151 um on every branch and gave a tree of 34
+raised to 40 rows, put a buffer every 151 um on each branch and gave a tree of 34
 levels. The four clock gates (loader, transform, peak search, tracking) sit in the
 tree, and the SRAM clock pins are delayed to within 0.25 ns of the registers' mean
-arrival. ``clk_fabric`` has its own tree of four levels for its 333 registers.
+arrival. ``clk_fabric`` has a separate tree of four levels for its 333 registers.

@@ -2,7 +2,7 @@ Closure after the first sign-off
 ================================
 
 The first complete sign-off (``runs/006-clean-signoff``) passed 28 checks and left
-two items open. Its layout also showed four weaknesses of its own: global routing
+two items open. Its layout also showed four weaknesses: global routing
 over capacity, a setup dip after the clock tree, a deep clock tree, and no ECO stage.
 Each was traced to its cause and fixed in the commits from ba9d207 to 90053df. The
 layout was rebuilt and judged at each stage, and then signed off from a clean
@@ -104,8 +104,8 @@ Clock tree
 
 The tree had 34 levels. ``CTS_BUF_DISTANCE`` of 100 um was raised by the tree
 builder to 40 rows (151.2 um, ``CTS-0916``) and repeated along every branch, and
-the builder used every buffer and inverter size, down to inv_1 and buf_1. The tool
-notes say that IHP needs no distance. The run took out the distance, gave the
+the builder used all buffer and inverter sizes, down to inv_1 and buf_1. IHP SG13G2
+needs no set distance. The run took out the distance, gave the
 builder buf_4, buf_8 and buf_16, and fixed the ``clk_core`` pin at the middle of the
 west edge, so the longest branch ends at the east corners. Clusters stay at eight
 sinks, the cells' fanout limit.
@@ -138,7 +138,7 @@ only what fails, legalizes the new and resized cells with the rest locked, rerou
 the touched nets and writes the GDS again. Sign-off and the hand-off views read its
 results. On this design it finds no violation and copies the layout unchanged.
 ``make eco-case`` damages a copy (14 cells downsized on late paths, 5 hold and 2
-fanout buffers removed): the stage found 30 violations and left none, with 24 cells
+fanout buffers removed). The stage found 30 violations and left none, with 24 cells
 added, 10 resized, 75 nets rerouted and no router violation, and sign-off on the
 result passed setup and hold.
 
@@ -148,8 +148,8 @@ Mutants
 The bench now checks the read reply latency on every reply, and the loop updates in
 the fifth, sixth and seventh cycles after the wrap. The parser-grant mutant that
 moved a reply one cycle is caught by ``+test=packets``. The other six survivors
-change no output. The command replaces such a mutant only when its own proof ends,
-and every proof on this design stops at a fixed 20-second CPU limit (``prlimit
+change no output. The command replaces such a mutant only when its proof ends,
+and each proof on this design stops at a fixed 20-second CPU limit (``prlimit
 --cpu=20`` in its commands); ``patience = 5`` did not change that limit. The item
 stays in ``signoff/pending`` with a reason that starts with ``tool:``, and ``make
 mutant-proofs`` proves each of the six masked on its smallest unit, in 39 s.
@@ -173,10 +173,9 @@ minutes, layout included:
 
 The record holds a run's main figures within 2% of ``runs/signoff.csv``, which held
 the figures of ``runs/006``. Power fell by 4% with the smaller clock tree, and the
-wire grew by 2.7%; the release run records them again. The project's own checks
+wire grew by 2.7%. The release run records them again. The project's checks
 all passed: scan shift through the eight chains, the four-state run, triplet
 spacing (11.34 um), utilization, the clock report and the eight mutant proofs.
-Setup was +0.325 ns and hold +0.036 ns at the fast corner.
 
 Two faults were found after this run and fixed before the release
 (``runs/008-release``). The hand-off read-back of the SPEF found one buffer whose

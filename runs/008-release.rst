@@ -23,7 +23,7 @@ included, and exited 0:
    N/A   record       14 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN ranging_modem (not signed off): 28 passed; open: mutants
 
-The project's own checks passed: scan shift through the eight chains, the
+The project's checks passed: scan shift through the eight chains, the
 four-state run after reset, the triplet spacing report (11.34 um), utilization,
 the clock report, the floorplan and cone checks, and the eight mutant proofs.
 
@@ -77,8 +77,8 @@ one listed item, as the release bar leaves nothing open:
    SIGNOFF FAIL ranging_modem (not signed off): 29 passed; failed: mutants
 
 The failing item is the pending row ``ranging_modem:mutants:all``, a fault of the
-command: its proofs that a mutant changes no output stop at a fixed 20-second CPU
-limit on this design, so the six masked survivors cannot be replaced. ``make
+command. Its proofs that a mutant changes no output stop at a fixed 20-second CPU
+limit on this design, and the six masked survivors therefore cannot be replaced. ``make
 mutant-proofs`` proves all six masked on their smallest units, and passed in both
 runs above. The release is therefore not signed off.
 
@@ -108,12 +108,12 @@ and exited 0. Every view was read back by the tool that uses it:
    FIGURE search_cycles 9349
    BENCH PASS
 
-The abstract's port paths agree with the routed block's own timing within 0.5 ps at
+The abstract's port paths agree with the routed block's timing within 0.5 ps at
 each corner; the unclocked reset bounds cannot be held in a model and are compared
-as recovery arcs instead. The workload on the routed netlist gives 9,349 search
-cycles, as on the RTL, against the bound of 11,000. ``build/handoff`` holds the GDS,
+as recovery arcs instead. The workload on the routed netlist gives the same search
+cycle count as the RTL, within the bound of 11,000. ``build/handoff`` holds the GDS,
 LEF, three Liberty models, both netlists, three SPEF files, both SDC files, the
-reference model with its cases, the spacing report (11.34 um, every triplet) and the
+reference model with its cases, the spacing report and the
 scan chain order, 74 files in ``MANIFEST.txt`` with size, checksum, commit 3f83239
 and run. The three SPEF files are equal, because the kit's extraction rules have a
 single model; the corners differ in their cells.
@@ -138,8 +138,8 @@ six parts of the extra deck reported "Number of DRC errors for maximum rule set:
                RM_IHPSG13_1P_256x48_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
          note: density was not checked
 
-Metal density was checked by neither run, and the stricter antenna deck of the tool
-notes was not run.
+Metal density was checked by neither run, and the kit's stricter antenna deck was not
+run.
 
 CI
 --

@@ -2,9 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. ``signoff.csv`` holds the main
-figures of the last recorded sign-off; ``make signoff SIGNOFF_ARGS=--record`` writes
+figures of the last recorded sign-off. ``make signoff SIGNOFF_ARGS=--record`` writes
 it, and the sign-off command holds later runs to it. Timing is at the slow corner with 5%
-derates and the specification's uncertainty; before the clock tree it uses ideal
+derates and the specification's uncertainty. Before the clock tree it uses ideal
 clocks. Each record beside this table gives the reports, the diagnosis and what
 followed.
 
