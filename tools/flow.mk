@@ -28,12 +28,16 @@ EQUIV_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
 EQUIV_DB ?= $(ORFS_RESULTS)/3_place.odb
 
 equiv: place
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	DB=$(EQUIV_DB) OUT=$(EQUIV_DIR)/in/net.v $(PNR_RUN) flow/write_equiv_netlist.tcl > $(EQUIV_DIR)/netlist.log 2>&1 \
-		|| (tail -20 $(EQUIV_DIR)/netlist.log; exit 1)
-	cp -r $(SYNTH_STAGES) $(EQUIV_DIR)/in/stages
+	$(call equiv_job,$(EQUIV_DB),$(EQUIV_DIR),$(RTL_FILES),$(SYNTH_STAGES))
+
+# Arguments: database, folder, RTL files, synthesis stages
+define equiv_job
+	rm -rf $(2) && mkdir -p $(2)/in
+	DB=$(1) OUT=$(2)/in/net.v $(PNR_RUN) flow/write_equiv_netlist.tcl > $(2)/netlist.log 2>&1 \
+		|| (tail -20 $(2)/netlist.log; exit 1)
+	cp -r $(4) $(2)/in/stages
 	$(SYNTH) ref --top $(EQUIV_TOP) $(foreach l,$(EQUIV_LIBS),--lib $(l)) --remove-port scan_out \
-		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+		--findings $(2)/in/ref.findings -o $(2)/in/ref.v $(3)
 	printf '%s\n' \
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -50,9 +54,10 @@ equiv: place
 		"hints: ['in/stages']" \
 		"budget_wall_s: 1800" \
 		"threads: 8" \
-		> $(EQUIV_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
+		> $(2)/job.yaml
+	cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
 		tail -20 equiv.log; test $$status -eq 0
+endef
 
 empty :=
 space := $(empty) $(empty)
