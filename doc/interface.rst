@@ -209,7 +209,7 @@ Outbound packets
    * - 0x9
      - ``TIME_TAG``
      - 4
-     - header: slot 27:20, tracking valid 19, epoch count 15:0; word 1: carrier cycles 31:16, code chips 9:0; word 2: code phase fraction; word 3: carrier phase fraction
+     - header: slot 27:20, tracking valid 19, lock lost 18 (release 1.1; zero in 1.0), epoch count 15:0; word 1: carrier cycles 31:16, code chips 9:0; word 2: code phase fraction; word 3: carrier phase fraction
    * - 0xA
      - ``READ_DATA``
      - 2 or 9
@@ -245,6 +245,27 @@ strobes since the core reset, modulo 65,536, counting the one that made the tag,
 the first tag carries 1. Tracking valid is high when the channel is tracking the
 burst of the slot named in the header and its lock indicator is set. Without it the
 phases are whatever the stopped channel holds.
+
+Lock lost (release 1.1) is set when this tag's carrier phase cannot safely be
+differenced against the previous tag that the processor received. It is set when
+any of these happened between the latch cycle of the previous tag stored in the
+tag queue and this tag's latch cycle, both included (the latch cycle is the second
+core cycle after the one in which the strobe is sampled):
+
+- tracking valid was low in a cycle;
+- a dump's lock test failed (``|IP| > 2 |QP|`` false), even while the lock counter
+  stayed at or above ``lock_threshold``; the dump counts in the fourth cycle after
+  its wrap cycle, the one before its lock count changes;
+- a tag was dropped because the tag queue was full.
+
+The bit is also set on the first ``TIME_TAG`` header that enters the outbound FIFO
+after the core has seen a fabric reset (a packet cut by the reset is dropped, so this
+covers a partly sent tag too), even if no tag was lost. With ``lock_threshold`` at
+zero the bit reports tracking gaps, failed dumps and lost tags only. The loss history
+and the lost-tag flag are set by a core reset; that cannot be seen at the ports,
+because tracking valid stays low long after a core reset. The rule and its timing are
+given in the specification (Crosslink receive ranging modem, section Loss of lock). Release 1.0
+sends the bit as zero.
 
 ``READ_DATA`` returns zeros in its data words when the entry is not valid, and for a
 register address that is not defined. For a register, entry valid is one for the
@@ -483,6 +504,10 @@ Requests that meet
      - The time tag is sent first
    * - An epoch strobe during a search, a guard or in idle
      - A tag is made with tracking valid low
+   * - An epoch strobe while the tag queue is full (release 1.1)
+     - The tag is dropped, and the next stored tag has lock lost set
+   * - A fabric reset while a tag is queued or being sent (release 1.1)
+     - A queued tag waits; a tag being sent is dropped. The first tag header written after the reset has lock lost set
    * - An epoch strobe in the cycle after a core reset ends, or during it
      - During the reset no tag is made and the count is cleared; the first strobe after it is tagged with count 1
    * - A sample during a core reset

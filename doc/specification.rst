@@ -37,7 +37,7 @@ Units
      - Carrier and code NCOs, early, prompt and late correlators, carrier and code loops
    * - ``u_tagger``
      - ``time_tagger``
-     - Latches the tracking phases on each epoch strobe and queues time tags
+     - Latches the tracking phases on each epoch strobe and queues time tags; keeps the loss-of-lock history (release 1.1)
    * - ``u_sequencer``
      - ``slot_sequencer``
      - Slot state machine, table access, packet parser, outbound arbiter, configuration registers
@@ -443,6 +443,55 @@ carried over in word 3.
 11 scales carrier Doppler to code Doppler for the crosslink carrier. The lock counter
 counts up to 15 when ``|IP| > 2 |QP|`` and down to 0 otherwise; the channel is locked
 while it is at least ``lock_threshold``.
+
+Loss of lock (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds header bit 18 of ``TIME_TAG``, ``lock_lost``; release 1.0 sends it
+as zero. The navigation software differences the carrier phase of successive tags,
+which is valid only while the channel held lock in between. The bit is set when the
+carrier phase of this tag cannot safely be differenced against the previous tag that
+the processor received. Cycles below are core cycles; a tag's latch cycle is the
+second cycle after the one in which ``epoch_strobe`` is sampled high, in which the
+phases are taken.
+
+The time tagger keeps a loss history, one bit. It is set at the end of every cycle
+
+- in which tracking valid (header bit 19's signal: tracking, and the lock counter at
+  or above ``lock_threshold``) is low;
+- in which a dump's lock test fails (``|IP| > 2 |QP|`` false), whatever the lock
+  counter shows. A dump counts in the cycle before its lock count changes, the fourth
+  after the wrap cycle;
+- that is the latch cycle of a tag dropped because the queue was full. A dropped tag
+  does not clear the history.
+
+A tag stored in the queue takes as its ``lock_lost`` the history, or-ed with both
+conditions of its own latch cycle, and the history then restarts from those two
+conditions alone. The interval of a stored tag therefore runs from the latch cycle of
+the previous stored tag to its own, both included: a tag made while tracking valid is
+low marks the next stored tag too. The bit is stored with each queued tag.
+
+On the outbound path a tag can still be lost: a fabric reset empties the outbound
+FIFO, and the arbiter drops a tag that it was sending. The arbiter keeps a lost-tag
+flag that is set at the end of each cycle in which it sees the fabric reset (through
+the core's synchronizer; a partly sent packet is dropped only then), and is cleared
+at the edge at which a ``TIME_TAG`` header enters the outbound FIFO while it sees no
+fabric reset. Each ``TIME_TAG`` header leaves with bit 18 equal to the stored bit
+or-ed with the flag. The first ``TIME_TAG`` written into the outbound FIFO after a
+fabric reset, or after a partly sent tag was dropped, therefore has the bit set,
+whether or not a tag was in the FIFO when the reset came.
+
+With ``lock_threshold`` at zero the lock counter always passes, so the bit then
+reports gaps in tracking, failed dumps and lost tags only.
+
+A core reset sets the history and the lost-tag flag. Neither reset value can be seen
+at the ports: tracking valid is low for thousands of cycles after a core reset (no
+slot has run, so the channel is not tracking), which sets the history before any tag
+can be sent, and the first tag's ``lock_lost`` is one either way. No test can reach
+the reset values, and an error in them stays unseen.
+
+No other packet, register, port or latency changes, and the latch stays two cycles
+after the strobe. Header bits 17:16 stay zero.
 
 Triplication
 ------------
