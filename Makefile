@@ -28,3 +28,4 @@ function:
 
 # CONTINUOUS INTEGRATION
 ci: model-check function mutant-proofs mutant-proof-cases views-abstract-cases place flow-checks flow-check-cases equiv flow-early
+include flow/release11.mk

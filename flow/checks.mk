@@ -9,6 +9,7 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CELL_MODELS = --cells $(KIT_MODELS)/sg13g2_stdcell.v --primitives $(KIT_MODELS)/sg13g2_udp.v
 SRAM_MODELS = $(foreach m,$(SRAMS),--model tb/models/$(m).v)
 CHECK_LEFS = $(foreach l,$(FLOORPLAN_LEFS),--lef $(l))
+CHECK_DESIGN ?= design.json
 
 .PHONY: own-checks own-check-cases scan-shift four-state triplet-spacing utilization clock-report
 
@@ -30,7 +31,7 @@ scan-shift:
 
 four-state:
 	@mkdir -p $(REPORTS)
-	python3 scripts/four_state.py --design design.json --bench tb/four_state_tb.sv $(CELL_MODELS) $(SRAM_MODELS) \
+	python3 scripts/four_state.py --design $(CHECK_DESIGN) --bench tb/four_state_tb.sv $(CELL_MODELS) $(SRAM_MODELS) \
 		--simulator "$(SIM_RUN)" --work $(CHECKS_BUILD)/four_state \
 		> $(REPORTS)/four_state.txt 2>&1; status=$$?; cat $(REPORTS)/four_state.txt; exit $$status
 
@@ -49,8 +50,9 @@ utilization:
 # so run-time copies of the DEF and SPEF spell '/' as '__' in names. The sign-off
 # command's own extraction is used when it is newer than the routed DEF.
 CLOCK_BUILD = $(CHECKS_BUILD)/clock
-SIGNOFF_SPEF_slow = build/signoff/parasitics/slow_1p08V_125C.spef
-SIGNOFF_SPEF_fast = build/signoff/parasitics/fast_1p32V_m40C.spef
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_SPEF_slow = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+SIGNOFF_SPEF_fast = $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
 
 clock-report:
 	@mkdir -p $(CLOCK_BUILD) $(REPORTS)

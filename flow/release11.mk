@@ -1,0 +1,117 @@
+# RELEASE 1.1: THE LOSS-OF-LOCK FLAG, A FUNCTIONAL ECO ON THE RELEASE 1.0 LAYOUT
+# The RTL, bench and model of release 1.0 stay as they are. The patches in eco/
+# are applied to a copy under build/, which the synthesis, the layout patch and
+# the sign-off configuration of release 1.1 take as their design.
+
+R11 ?= build/release-1.1
+R11_SRC = $(R11)/src
+R11_PATCHES = $(sort $(wildcard eco/*.patch))
+R11_DESIGN = $(R11)/design.json
+R11_CONFIG = signoff/ranging_modem_eco.toml
+R11_SOURCES = $(shell find rtl tb model -type f -not -path '*/__pycache__/*' | sort)
+
+.PHONY: release11-src release11-bench release11-model release11-synth release11-patch release11-layout release11-equiv release11-own-checks release11-signoff
+
+$(R11)/src.sha256: FORCE
+	$(call digest,$@,$(R11_PATCHES) $(R11_SOURCES) design.json scripts/patched_design.py)
+
+$(R11)/src.done: $(R11)/src.sha256
+	rm -rf $(R11_SRC) && mkdir -p $(R11_SRC)
+	cp -r rtl tb model $(R11_SRC)/
+	find $(R11_SRC) -name __pycache__ -prune -exec rm -rf {} +
+	@for p in $(R11_PATCHES); do echo "applying $$p"; \
+		patch -p1 -s -d $(R11_SRC) --no-backup-if-mismatch < $$p || exit 1; done
+	python3 scripts/patched_design.py design.json $(R11_SRC) > $(R11_DESIGN).new && mv $(R11_DESIGN).new $(R11_DESIGN)
+	touch $@
+
+release11-src: $(R11)/src.done
+
+# The patched model's tests
+release11-model: $(R11)/src.done
+	cd $(R11_SRC) && python3 -m pytest -q -p no:cacheprovider model
+
+# The patched bench, with the lock and the design description
+release11-bench: $(R11)/src.done
+	signoff run $(R11_CONFIG) -D release=$(R11) --only lock,design,bench --out $(R11)/signoff-bench
+
+# SYNTHESIS OF THE PATCHED RTL
+# The same script and constraints as release 1.0; its netlist is the reference of
+# the layout patch and of the equivalence check.
+R11_SYNTH = $(R11)/synth
+R11_NETLIST = $(R11_SYNTH)/ranging_modem.v
+R11_RTL = $(addprefix $(R11_SRC)/,$(RTL_FILES))
+
+$(R11_SYNTH)/inputs.sha256: FORCE $(R11)/src.done
+	$(call digest,$@,$(R11_RTL) $(CONSTRAINTS) tools/synth.tcl)
+
+$(R11_NETLIST): $(R11_SYNTH)/inputs.sha256
+	@mkdir -p $(R11_SYNTH)
+	rm -rf $(R11_SYNTH)/stages
+	$(SYNTH_RUN) $@ $(R11_SYNTH)/stages constraints/func.sdc $(R11_RTL) > $(R11_SYNTH)/synth.log 2>&1 \
+		|| (tail -30 $(R11_SYNTH)/synth.log; exit 1)
+
+release11-synth: $(R11_NETLIST)
+
+# FUNCTIONAL PATCH
+# Worked out against the routed release 1.0 layout: the tag history and entry
+# bits go beside the time tagger, the header bit term and the lost-tag flag
+# beside the outbound arbiter's registers.
+R11_FLOW = $(R11)/flow
+R11_PATCH = $(R11)/patch
+R11_PATCH_SITES = tagger=u_tagger.entry_tracking* arbiter=u_sequencer.u_outbound.word_index*
+R11_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach m,$(SRAMS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+R11_RESULTS = $(R11_FLOW)/results/ihp-sg13g2/ranging_modem
+
+# The data file is written again only when its content changes.
+$(R11_PATCH)/patch.tcl: $(R11_NETLIST) $(FLOW_BUILD)/eco.done scripts/functional_patch.py
+	@mkdir -p $(R11_PATCH)
+	python3 scripts/functional_patch.py --def $(FINAL_RESULTS)/6_final.def --netlist $(R11_NETLIST) \
+		$(foreach l,$(R11_LIBS),--lib $(l)) --inserted 'scan_out*' $(foreach s,$(R11_PATCH_SITES),--site '$(s)') \
+		--tcl $@.new --report $(R11_PATCH)/patch.txt
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# The patch is the edit of an ECO round without timing repair: new cells are
+# legalized with every release 1.0 cell locked, and only touched nets are
+# routed again. The timing ECO stage of release 1.0 follows.
+$(R11)/patch.sha256: FORCE $(R11_PATCH)/patch.tcl
+	$(call digest,$@,$(R11_PATCH)/patch.tcl $(FINAL_RESULTS)/6_final.odb flow/functional_patch.tcl $(ECO_SETTINGS))
+
+$(R11)/patch.done: $(R11)/patch.sha256
+	rm -rf $(R11_FLOW) && mkdir -p $(R11_FLOW)
+	cp -r $(FLOW_BUILD)/plan $(R11_FLOW)/
+	ECO_INPUT=$(abspath $(FINAL_RESULTS))/6_final.odb ECO_EDITS=$(abspath flow/functional_patch.tcl) \
+		PATCH_DATA=$(abspath $(R11_PATCH))/patch.tcl ECO_REPAIR=0 \
+		$(ORFS) FLOW_BUILD=$(abspath $(R11_FLOW)) FLOW_VARIANT=patch $(if $(NUM_CORES),NUM_CORES=$(NUM_CORES)) \
+		RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_patch run
+	cp $(R11_RESULTS)/patch/6_1_fill.sdc $(R11_RESULTS)/patch/6_final.sdc
+	$(ORFS) FLOW_BUILD=$(abspath $(R11_FLOW)) FLOW_VARIANT=patch do-6_report do-gds
+	touch $@
+
+$(R11)/eco.done: $(R11)/patch.done
+	$(call eco_stage,$(R11_FLOW),$(R11_RESULTS)/patch/6_1_fill.odb)
+	touch $@
+
+release11-patch: $(R11)/patch.done
+release11-layout: $(R11)/eco.done
+
+# EQUIVALENCE
+# The routed netlist of release 1.1 against the patched RTL, with the job of
+# release 1.0.
+release11-equiv: $(R11)/eco.done
+	$(call equiv_job,$(R11_RESULTS)/eco/6_final.odb,$(R11)/equiv,$(R11_RTL),$(R11_SYNTH)/stages)
+
+# SIGN-OFF
+# The configuration of release 1.1, then the project's own checks on its layout
+# and the stand-in proofs of the mutants that no port can see.
+R11_CHECKS = FINAL_RESULTS=$(R11_RESULTS)/eco REPORTS=$(R11)/reports CHECKS_BUILD=$(R11)/checks \
+	SYNTH_NETLIST=$(R11_NETLIST) CHECK_DESIGN=$(R11_DESIGN) SIGNOFF_OUT=$(R11)/signoff
+
+release11-own-checks: $(R11)/eco.done
+	$(MAKE) --no-print-directory own-checks $(R11_CHECKS)
+
+release11-signoff: $(R11)/eco.done
+	signoff run $(R11_CONFIG) $(SIGNOFF_ARGS) --out $(R11)/signoff; status=$$?; \
+		$(MAKE) --no-print-directory own-checks $(R11_CHECKS) || status=1; \
+		$(MAKE) --no-print-directory mutant-proofs || status=1; \
+		exit $$status
