@@ -76,15 +76,17 @@ PNR_VIEWS_RUN = $(PNR) -threads 4 -exit
 # held at 0. Only a proof passes.
 VIEWS_EQUIV_NETLIST ?= build/views/ranging_modem.v
 VIEWS_EQUIV_DIR ?= build/handoff-work/equiv
+VIEWS_RTL ?= $(RTL_FILES)
+VIEWS_STAGES ?= $(SYNTH_STAGES)
 
 .PHONY: views-equiv
 views-equiv:
 	@test -f $(VIEWS_EQUIV_NETLIST) || { echo "views-equiv: missing $(VIEWS_EQUIV_NETLIST)"; exit 1; }
 	rm -rf $(VIEWS_EQUIV_DIR) && mkdir -p $(VIEWS_EQUIV_DIR)/in
 	python3 scripts/remove_ports.py --top $(EQUIV_TOP) --port scan_out $(VIEWS_EQUIV_NETLIST) $(VIEWS_EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_STAGES) $(VIEWS_EQUIV_DIR)/in/stages
+	cp -r $(VIEWS_STAGES) $(VIEWS_EQUIV_DIR)/in/stages
 	$(SYNTH) ref --top $(EQUIV_TOP) $(foreach l,$(EQUIV_LIBS),--lib $(l)) --remove-port scan_out \
-		--findings $(VIEWS_EQUIV_DIR)/in/ref.findings -o $(VIEWS_EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+		--findings $(VIEWS_EQUIV_DIR)/in/ref.findings -o $(VIEWS_EQUIV_DIR)/in/ref.v $(VIEWS_RTL) \
 		> $(VIEWS_EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(VIEWS_EQUIV_DIR)/ref.log; exit 1)
 	printf '%s\n' \
 		"input_paths:" \
