@@ -7,6 +7,10 @@ HANDOFF_VIEWS ?= build/views
 HANDOFF_WORK ?= build/handoff-work
 HANDOFF_DIR ?= build/handoff
 HANDOFF_CHECKS = $(HANDOFF_WORK)/checks
+HANDOFF_DESIGN ?= design.json
+HANDOFF_PACKAGE ?= rtl/ranging_modem_pkg.sv
+HANDOFF_MODEL_SOURCE ?= model
+VIEWS_RTL ?= $(RTL_FILES)
 STA ?= sta -no_init -no_splash -exit
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -104,9 +108,9 @@ HANDOFF_MODEL = $(HANDOFF_VIEWS)/model
 
 views-model:
 	rm -rf $(HANDOFF_MODEL) && mkdir -p $(HANDOFF_MODEL)/ranging_model $(HANDOFF_MODEL)/cases
-	cp model/ranging_model/*.py $(HANDOFF_MODEL)/ranging_model/
-	cp model/run_case.py $(HANDOFF_MODEL)/
-	cp model/handoff.rst $(HANDOFF_MODEL)/README.rst
+	cp $(HANDOFF_MODEL_SOURCE)/ranging_model/*.py $(HANDOFF_MODEL)/ranging_model/
+	cp $(HANDOFF_MODEL_SOURCE)/run_case.py $(HANDOFF_MODEL)/
+	cp $(HANDOFF_MODEL_SOURCE)/handoff.rst $(HANDOFF_MODEL)/README.rst
 	cp tests/cases/*.hex $(HANDOFF_MODEL)/cases/
 	@command=$$(awk '/^\.\. code-block:: sh/ { block = 1; next } block && /^   [^ ]/ { sub(/^   /, ""); print; exit }' \
 		$(HANDOFF_MODEL)/README.rst); \
@@ -129,7 +133,7 @@ views-check: $(HANDOFF_CHECKS)/equiv.txt $(foreach corner,$(HANDOFF_CORNERS),$(H
 	@for report in $^; do echo "== $$report"; tail -1 $$report; done
 
 # The netlist against the RTL, by the equivalence checker
-$(HANDOFF_CHECKS)/equiv.txt: $(VIEW).v $(RTL_FILES)
+$(HANDOFF_CHECKS)/equiv.txt: $(VIEW).v $(VIEWS_RTL)
 	$(call passed,$@,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-equiv \
 		VIEWS_EQUIV_NETLIST=$(VIEW).v VIEWS_EQUIV_DIR=$(HANDOFF_WORK)/equiv)
 
@@ -151,7 +155,7 @@ $(HANDOFF_CHECKS)/sdc_%.txt: $(VIEW)_%.sdc $(VIEW).v constraints/%.sdc constrain
 # NETLIST BENCH
 # The bench's workload run on the routed netlist, from unknown state, with the kit's
 # cell models; it prints the search figure and fails above the search bound.
-NETLIST_BENCH = python3 scripts/netlist_bench.py --design design.json --package rtl/ranging_modem_pkg.sv \
+NETLIST_BENCH = python3 scripts/netlist_bench.py --design $(HANDOFF_DESIGN) --package $(HANDOFF_PACKAGE) \
 	--cells $(KIT_MODELS)/sg13g2_stdcell.v --primitives $(KIT_MODELS)/sg13g2_udp.v \
 	$(foreach m,$(SRAMS),--model tb/models/$(m).v) --simulator "$(SIM_RUN)" --plusarg +test=workload
 

@@ -10,6 +10,42 @@ R11_DESIGN = $(R11)/design.json
 R11_CONFIG = signoff/ranging_modem_eco.toml
 R11_SOURCES = $(shell find rtl tb model -type f -not -path '*/__pycache__/*' | sort)
 
+# RELEASE 1.0 CHECKSUMS
+# Release 1.0 keeps building from its own sources. Its routed DEF and GDS are
+# compared with the digests recorded from a clean build; the GDS digest leaves
+# out the stream's write dates.
+R10_RECORD = runs/release-1.0.sha256
+
+.PHONY: release10-check release10-record layout-digest-cases
+
+release10-check: $(FLOW_BUILD)/eco.done
+	python3 scripts/layout_digest.py --def $(FINAL_RESULTS)/6_final.def --gds $(FINAL_RESULTS)/6_final.gds --check $(R10_RECORD)
+
+release10-record: $(FLOW_BUILD)/eco.done
+	python3 scripts/layout_digest.py --def $(FINAL_RESULTS)/6_final.def --gds $(FINAL_RESULTS)/6_final.gds \
+		--write $(R10_RECORD) --note "$(RECORD_NOTE)"
+
+# A stream written anew matches its record; a record with another DEF digest,
+# and a stream cut short, must each fail.
+LAYOUT_DIGEST_CASES = $(R11)/digest-cases
+
+layout-digest-cases:
+	@rm -rf $(LAYOUT_DIGEST_CASES) && mkdir -p $(LAYOUT_DIGEST_CASES)
+	python3 tests/cases/layout_digest/make_block.py $(LAYOUT_DIGEST_CASES)/block.gds
+	python3 scripts/layout_digest.py --def tests/cases/layout_digest/block.def --gds $(LAYOUT_DIGEST_CASES)/block.gds \
+		--check tests/cases/layout_digest/right.sha256
+	$(call expect_digest_failure,wrong_record,--def tests/cases/layout_digest/block.def \
+		--gds $(LAYOUT_DIGEST_CASES)/block.gds --check tests/cases/layout_digest/wrong.sha256,def differ)
+	head -c 100 $(LAYOUT_DIGEST_CASES)/block.gds > $(LAYOUT_DIGEST_CASES)/cut.gds
+	$(call expect_digest_failure,cut_stream,--def tests/cases/layout_digest/block.def \
+		--gds $(LAYOUT_DIGEST_CASES)/cut.gds,cut short)
+
+define expect_digest_failure
+	@if python3 scripts/layout_digest.py $(2) > $(LAYOUT_DIGEST_CASES)/$(1).log 2>&1; then echo "FAIL: $(1) passed"; exit 1; fi
+	@grep -q "$(3)" $(LAYOUT_DIGEST_CASES)/$(1).log || { echo "FAIL: $(1) failed without its message"; exit 1; }
+	@echo "ok: $(1) rejected: $$(grep -h "$(3)" $(LAYOUT_DIGEST_CASES)/$(1).log | head -1)"
+endef
+
 .PHONY: release11-src release11-bench release11-model release11-synth release11-patch release11-layout release11-equiv release11-own-checks release11-signoff
 
 $(R11)/src.sha256: FORCE
