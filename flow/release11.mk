@@ -8,7 +8,9 @@ R11_SRC = $(R11)/src
 R11_PATCHES = $(sort $(wildcard eco/*.patch))
 R11_DESIGN = $(R11)/design.json
 R11_CONFIG = signoff/ranging_modem_eco.toml
-R11_SOURCES = $(shell find rtl tb model -type f -not -path '*/__pycache__/*' | sort)
+R11_SOURCES = $(shell find rtl tb model tests/cases -type f -not -path '*/__pycache__/*' | sort)
+# Runs that the patched bench adds to those of release 1.0
+R11_BENCH_RUNS = +test=phase_jump +test=tag_loss +test=threshold_zero
 
 # RELEASE 1.0 CHECKSUMS
 # Release 1.0 keeps building from its own sources. Its routed DEF and GDS are
@@ -46,18 +48,20 @@ define expect_digest_failure
 	@echo "ok: $(1) rejected: $$(grep -h "$(3)" $(LAYOUT_DIGEST_CASES)/$(1).log | head -1)"
 endef
 
-.PHONY: release11-src release11-bench release11-model release11-synth release11-patch release11-layout release11-equiv release11-own-checks release11-signoff
+.PHONY: release11-src release11-bench release11-model release11-synth release11-patch release11-layout release11-equiv release11-own-checks release11-signoff release11-views release11-handoff
 
 $(R11)/src.sha256: FORCE
-	$(call digest,$@,$(R11_PATCHES) $(R11_SOURCES) design.json scripts/patched_design.py)
+	$(call digest,$@,$(R11_PATCHES) $(R11_SOURCES) design.json scripts/patched_design.py flow/release11.mk)
 
 $(R11)/src.done: $(R11)/src.sha256
-	rm -rf $(R11_SRC) && mkdir -p $(R11_SRC)
+	rm -rf $(R11_SRC) && mkdir -p $(R11_SRC)/tests
 	cp -r rtl tb model $(R11_SRC)/
+	cp -r tests/cases $(R11_SRC)/tests/
 	find $(R11_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	@for p in $(R11_PATCHES); do echo "applying $$p"; \
 		patch -p1 -s -d $(R11_SRC) --no-backup-if-mismatch < $$p || exit 1; done
-	python3 scripts/patched_design.py design.json $(R11_SRC) > $(R11_DESIGN).new && mv $(R11_DESIGN).new $(R11_DESIGN)
+	python3 scripts/patched_design.py design.json $(R11_SRC) $(foreach run,$(R11_BENCH_RUNS),--plusarg $(run)) \
+		> $(R11_DESIGN).new && mv $(R11_DESIGN).new $(R11_DESIGN)
 	touch $@
 
 release11-src: $(R11)/src.done
@@ -151,3 +155,20 @@ release11-signoff: $(R11)/eco.done
 		$(MAKE) --no-print-directory own-checks $(R11_CHECKS) || status=1; \
 		$(MAKE) --no-print-directory mutant-proofs || status=1; \
 		exit $$status
+
+# HAND-OFF VIEWS
+# The views and read-back checks of release 1.0, taken from the layout of
+# release 1.1. The sub-make treats the release 1.0 layout as built, so that
+# nothing of release 1.0 is remade with the release's sources.
+R11_RUN_NAME = release-1.1-$(shell date -u -r $(R11_RESULTS)/eco/6_final.odb +%Y-%m-%dT%H:%MZ 2>/dev/null || echo undated)
+R11_HANDOFF = -o $(FLOW_BUILD)/eco.done FINAL_RESULTS=$(R11_RESULTS)/eco HANDOFF_RESULTS=$(R11_RESULTS)/eco \
+	VIEWS_DIR=$(R11)/views VIEWS_WORK=$(R11)/views-abstract HANDOFF_VIEWS=$(R11)/views \
+	HANDOFF_WORK=$(R11)/handoff-work HANDOFF_DIR=$(R11)/handoff RUN_NAME=$(R11_RUN_NAME) \
+	VIEWS_RTL="$(R11_RTL)" VIEWS_STAGES=$(R11_SYNTH)/stages HANDOFF_DESIGN=$(R11_DESIGN) \
+	HANDOFF_PACKAGE=$(R11_SRC)/rtl/ranging_modem_pkg.sv HANDOFF_MODEL_SOURCE=$(R11_SRC)/model
+
+release11-views: $(R11)/eco.done
+	$(MAKE) --no-print-directory views $(R11_HANDOFF)
+
+release11-handoff: $(R11)/eco.done
+	$(MAKE) --no-print-directory handoff $(R11_HANDOFF)
