@@ -160,6 +160,49 @@ which the closure work answered at their causes (``runs/007-closure``).
      - ``make eco`` on the routed design, which changes nothing when no violation is left.
      - ``make eco-case`` (a damaged copy mended with a clean route)
 
+Release 1.1 change
+------------------
+
+The loss-of-lock flag of release 1.1 (TIME_TAG header bit 18) was read against the
+released interface, specification and RTL of the time tagger and the tracking channel
+before the change was made. It is built as a functional ECO on the routed database of
+release 1.0 (``runs/009-release-1.1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 25 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - A tag lost on the outbound path takes its loss report with it. Tag N is stored with lock lost set and clears the history, a fabric reset then empties the outbound FIFO, and tag N+1 arrives with the bit clear, so the processor differences across the loss.
+     - The outbound arbiter keeps a lost-tag flag, set while it sees a fabric reset and cleared when a time-tag header enters the FIFO. The first time tag written after a fabric reset, or after a partly sent tag was dropped, has the bit set.
+     - ``+test=tag_loss`` (fabric resets with a tag waiting in the core, with a tag half taken from ``link_out``, and with a tag partly in the FIFO)
+   * - E2
+     - serious
+     - Tracking valid cannot see a short loss. With a threshold of 8 and the counter at 15, two failed dumps take it to 13, and a half-cycle slip of the carrier loop lets it climb back, so tracking valid never falls and the bit stays clear.
+     - Every dump whose lock test fails also sets the history. With a threshold of zero the bit reports tracking gaps, failed dumps and lost tags only.
+     - ``+test=phase_jump`` (a half-cycle jump fails a dump while the counter stays at the threshold), ``+test=threshold_zero``
+   * - E3
+     - serious
+     - The netlist is flat and header bit 18 is a constant folded into the arbiter's outbound data logic, so gating placed beside the tagger would add 1.2 to 1.8 mm to a path class that was the worst at first placement.
+     - The patch has two sites: the history and entry bits beside the tagger, and the header bit term and lost-tag flag beside the arbiter's registers. The arbiter cone and the FIFO bits count in the ECO targets and the [frozen] exceptions.
+     - Sign-off timing of the ECO in both modes; [frozen] figures in ``runs/009-release-1.1``
+   * - E4
+     - minor
+     - The clock tree's leaves are at the fanout limit of eight, so new flip-flops on them would break the fanout limit and change the tree.
+     - A new leaf buffer at each site, a copy of a neighbouring leaf fed from that leaf's input net, listed with the new flip-flops under the [frozen] exceptions.
+     - Sign-off electrical and clock checks of the ECO; clock report before and after
+   * - E5
+     - minor
+     - The history's reset value cannot be seen at the ports, because tracking valid is low for thousands of cycles after a core reset, so a mutant of it survives.
+     - Stated in the specification.
+     - None; no test can reach it
+
 Results
 -------
 
