@@ -27,5 +27,6 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # CONTINUOUS INTEGRATION
-ci: model-check function mutant-proofs mutant-proof-cases views-abstract-cases place flow-checks flow-check-cases equiv flow-early
+ci: model-check function mutant-proofs mutant-proof-cases views-abstract-cases place flow-checks flow-check-cases equiv flow-early \
+	release11-model release11-bench functional-patch-cases layout-digest-cases
 include flow/release11.mk

@@ -48,7 +48,7 @@ define expect_digest_failure
 	@echo "ok: $(1) rejected: $$(grep -h "$(3)" $(LAYOUT_DIGEST_CASES)/$(1).log | head -1)"
 endef
 
-.PHONY: release11-src release11-bench release11-model release11-synth release11-patch release11-layout release11-equiv release11-own-checks release11-signoff release11-views release11-handoff
+.PHONY: release11-src release11-bench release11-model release11-synth release11-patch release11-layout release11-equiv release11-own-checks release11-signoff release11-views release11-handoff functional-patch-cases
 
 $(R11)/src.sha256: FORCE
 	$(call digest,$@,$(R11_PATCHES) $(R11_SOURCES) design.json scripts/patched_design.py flow/release11.mk)
@@ -172,3 +172,24 @@ release11-views: $(R11)/eco.done
 
 release11-handoff: $(R11)/eco.done
 	$(MAKE) --no-print-directory handoff $(R11_HANDOFF)
+
+# PATCH SCRIPT ON SMALL CASES
+# Two registers and a gate: the new netlist adds a register and changes the
+# other's next state, which the script must patch with one gate removed and the
+# new register clocked and on the scan chain. A netlist that changes an output
+# port must be refused.
+PATCH_CASES = tests/cases/functional_patch
+PATCH_CASE = python3 scripts/functional_patch.py --top top --clock clk --def $(PATCH_CASES)/old.def \
+	--lib $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib --site 'west=r_a*' --site 'east=r_b*'
+
+functional-patch-cases:
+	@rm -rf $(R11)/patch-cases && mkdir -p $(R11)/patch-cases
+	$(PATCH_CASE) --netlist $(PATCH_CASES)/new.v --tcl $(R11)/patch-cases/new.tcl --report $(R11)/patch-cases/new.txt
+	@for line in "registers: 1 new, 1 pins changed" "remove g_1 " "rewire r_b/D" "scan: scan_in -> r_c -> r_a" \
+		"clock leaf eco_clock_leaf_8 (sg13g2_buf_4)"; do \
+		grep -qF "$$line" $(R11)/patch-cases/new.txt || { echo "FAIL: the patch lacks '$$line'"; exit 1; }; done
+	@echo "ok: the small patch adds the register, rewires the changed one and removes the dead gate"
+	@if $(PATCH_CASE) --netlist $(PATCH_CASES)/output_changed.v --tcl $(R11)/patch-cases/bad.tcl \
+		--report $(R11)/patch-cases/bad.txt > $(R11)/patch-cases/bad.log 2>&1; then echo "FAIL: output_changed passed"; exit 1; fi
+	@grep -q "output out_y changes" $(R11)/patch-cases/bad.log || { echo "FAIL: output_changed failed without its message"; exit 1; }
+	@echo "ok: output_changed rejected: $$(cat $(R11)/patch-cases/bad.log)"

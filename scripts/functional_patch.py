@@ -688,8 +688,8 @@ def main():
     # SITES
     # Each new cell goes to one of the patch's sites: beside the layout
     # registers named by a site's pattern, at their centre. A new register
-    # goes to the site of the registers that share its name's unit; a gate goes
-    # to the site nearest the mean of the pins it connects.
+    # goes to the site of the registers that share its name's unit; other cells
+    # go to the site nearest the mean of the pins they connect.
     sites = {}
     for entry in arguments.site:
         site, pattern = entry.split("=", 1)
@@ -714,9 +714,8 @@ def main():
         unit = inst.split(".")[0] if "." in inst else inst
         unit_sites = [site for site, pattern in (e.split("=", 1) for e in arguments.site)
                       if pattern.split(".")[0] == unit]
-        if len(unit_sites) != 1:
-            sys.exit(f"functional_patch: no single site for register {inst}")
-        site_of[inst] = unit_sites[0]
+        if len(unit_sites) == 1:
+            site_of[inst] = unit_sites[0]
     for inst in patch_cells:
         position[inst] = sites[site_of[inst]] if inst in site_of else None
     for _ in range(30):
@@ -742,7 +741,7 @@ def main():
     beside = {}
     for _ in range(3):
         for inst in patch_cells:
-            if inst in site_of or inst in beside or len(drives[inst]) != 1:
+            if inst in site_of or inst in beside or inst in added_registers or len(drives[inst]) != 1:
                 continue
             net = drives[inst][0]
             targets = loads_of[net] + [i for i, _ in old.loads.get(net, []) if i not in removed]
