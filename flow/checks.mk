@@ -66,6 +66,7 @@ clock-report:
 		if [ -n "$$source" ]; then spef=$(CLOCK_BUILD)/$$corner.spef; sed '/^\*DIVIDER/!s#/#__#g' $$source > $$spef; fi; \
 		echo "clock report, $$corner corner, parasitics $${source:-estimated}"; \
 		CORNER=$$corner DEF=$(CLOCK_BUILD)/routed.def SDC=constraints/func.sdc SPEF=$$spef REPORT=$(CLOCK_BUILD)/$$corner.txt \
+			CLOCK_GROUPS="$(CLOCK_GROUPS)" \
 			$(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(CLOCK_BUILD)/$$corner.log 2>&1 \
 			|| { tail -5 $(CLOCK_BUILD)/$$corner.log; exit 1; }; \
 		if grep -E 'STA-16(48|50)|^\[ERROR' $(CLOCK_BUILD)/$$corner.log | head -3 | grep .; then \

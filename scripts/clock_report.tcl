@@ -106,6 +106,32 @@ if {[catch {
   }
   close $out
 
+  # NAMED GROUPS
+  # Registers named by CLOCK_GROUPS (LABEL=PATTERN ...), such as new registers
+  # of a patch and their neighbours
+  if {[info exists ::env(CLOCK_GROUPS)] && $::env(CLOCK_GROUPS) ne ""} {
+    set out [open $::env(REPORT) a]
+    puts $out ""
+    foreach entry $::env(CLOCK_GROUPS) {
+      lassign [split $entry =] label pattern
+      set times {}
+      foreach pin [all_registers -clock_pins] {
+        if {[string match "$pattern/*" [string map {\\ ""} [get_full_name $pin]]]} {
+          lappend times [get_property $pin arrival_max_rise]
+        }
+      }
+      if {![llength $times]} {
+        close $out
+        puts "clock_report: group $label matches no register"
+        exit 1
+      }
+      lassign [stats $times] low high group_mean
+      puts $out [format "group %-16s registers %5d  latency min %.3f  max %.3f  mean %.3f ns" \
+        $label [llength $times] $low $high $group_mean]
+    }
+    close $out
+  }
+
   # SKEW BETWEEN LAUNCH AND CAPTURE
   set out [open $::env(REPORT) a]
   puts $out ""
