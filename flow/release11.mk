@@ -193,3 +193,8 @@ functional-patch-cases:
 		--report $(R11)/patch-cases/bad.txt > $(R11)/patch-cases/bad.log 2>&1; then echo "FAIL: output_changed passed"; exit 1; fi
 	@grep -q "output out_y changes" $(R11)/patch-cases/bad.log || { echo "FAIL: output_changed failed without its message"; exit 1; }
 	@echo "ok: output_changed rejected: $$(cat $(R11)/patch-cases/bad.log)"
+
+# PICTURE OF THE PATCH
+runs/009-patch-sites.png: $(R11)/eco.done scripts/patch_picture.py scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/patch_picture.py --def $(R11_RESULTS)/eco/6_final.def $(foreach l,$(FLOORPLAN_LEFS),--lef $(l)) \
+		--patch $(R11_PATCH)/patch.tcl --report $(R11_PATCH)/patch.txt --out $@
