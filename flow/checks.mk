@@ -10,6 +10,7 @@ CELL_MODELS = --cells $(KIT_MODELS)/sg13g2_stdcell.v --primitives $(KIT_MODELS)/
 SRAM_MODELS = $(foreach m,$(SRAMS),--model tb/models/$(m).v)
 CHECK_LEFS = $(foreach l,$(FLOORPLAN_LEFS),--lef $(l))
 CHECK_DESIGN ?= design.json
+SPACING_NETLIST ?= $(SYNTH_NETLIST)
 
 .PHONY: own-checks own-check-cases scan-shift four-state triplet-spacing utilization clock-report
 
@@ -36,7 +37,7 @@ four-state:
 		> $(REPORTS)/four_state.txt 2>&1; status=$$?; cat $(REPORTS)/four_state.txt; exit $$status
 
 triplet-spacing:
-	python3 scripts/triplet_spacing.py --def $(ROUTED_DEF) --netlist $(SYNTH_NETLIST) --final $(ROUTED_NETLIST) \
+	python3 scripts/triplet_spacing.py --def $(ROUTED_DEF) --netlist $(SPACING_NETLIST) --final $(ROUTED_NETLIST) \
 		$(CHECK_LEFS) --report $(REPORTS)/triplet_spacing.txt
 
 utilization:

@@ -48,7 +48,7 @@ define expect_digest_failure
 	@echo "ok: $(1) rejected: $$(grep -h "$(3)" $(LAYOUT_DIGEST_CASES)/$(1).log | head -1)"
 endef
 
-.PHONY: release11-src release11-bench release11-model release11-synth release11-patch release11-layout release11-equiv release11-own-checks release11-signoff release11-views release11-handoff functional-patch-cases
+.PHONY: release11-src release11-bench release11-model release11-synth release11-patch release11-layout release11-equiv release11-own-checks release11-signoff release11-views release11-handoff functional-patch-cases release11-mutant-proofs
 
 $(R11)/src.sha256: FORCE
 	$(call digest,$@,$(R11_PATCHES) $(R11_SOURCES) design.json scripts/patched_design.py flow/release11.mk)
@@ -145,7 +145,7 @@ release11-equiv: $(R11)/eco.done
 # The configuration of release 1.1, then the project's own checks on its layout
 # and the stand-in proofs of the mutants that no port can see.
 R11_CHECKS = FINAL_RESULTS=$(R11_RESULTS)/eco REPORTS=$(R11)/reports CHECKS_BUILD=$(R11)/checks \
-	SYNTH_NETLIST=$(R11_NETLIST) CHECK_DESIGN=$(R11_DESIGN) SIGNOFF_OUT=$(R11)/signoff
+	SPACING_NETLIST=$(R11_NETLIST) CHECK_DESIGN=$(R11_DESIGN) SIGNOFF_OUT=$(R11)/signoff
 
 release11-own-checks: $(R11)/eco.done
 	$(MAKE) --no-print-directory own-checks $(R11_CHECKS)
@@ -153,8 +153,12 @@ release11-own-checks: $(R11)/eco.done
 release11-signoff: $(R11)/eco.done
 	signoff run $(R11_CONFIG) $(SIGNOFF_ARGS) --out $(R11)/signoff; status=$$?; \
 		$(MAKE) --no-print-directory own-checks $(R11_CHECKS) || status=1; \
-		$(MAKE) --no-print-directory mutant-proofs || status=1; \
+		$(MAKE) --no-print-directory release11-mutant-proofs || status=1; \
 		exit $$status
+
+# The same survivors as release 1.0, proved on the patched copy
+release11-mutant-proofs: $(R11)/src.done
+	$(MUTANT_PROOF) --manifest tests/cases/mutant_proofs/survivors.toml --root $(R11_SRC) --work $(R11)/mutant_proofs
 
 # HAND-OFF VIEWS
 # The views and read-back checks of release 1.0, taken from the layout of

@@ -13,3 +13,17 @@ ranging_modem,setup_slack_ns,0.360001
 ranging_modem,synth_cells,48984
 ranging_modem,timed_endpoints,28668
 ranging_modem,wire_length_um,3.77264e+06
+ranging_modem_eco,bench_search_cycles,9349
+ranging_modem_eco,cell_area_um2,896388
+ranging_modem_eco,core_area_um2,2.77455e+06
+ranging_modem_eco,die_area_um2,2.92017e+06
+ranging_modem_eco,excepted_endpoints,1976
+ranging_modem_eco,exceptions,12
+ranging_modem_eco,hold_slack_ns,0.097799
+ranging_modem_eco,max_delays_ns,7.52
+ranging_modem_eco,period_ns,7.52
+ranging_modem_eco,power_mw,46.0855
+ranging_modem_eco,setup_slack_ns,0.361708
+ranging_modem_eco,synth_cells,49162
+ranging_modem_eco,timed_endpoints,28694
+ranging_modem_eco,wire_length_um,3.79005e+06

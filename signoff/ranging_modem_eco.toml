@@ -88,9 +88,9 @@ reason = "The functional patch of release 1.1 removes the sixteen gates of relea
 # ECO TARGETS
 # Set from the patch that scripts/functional_patch.py works out: 62 cells added
 # (six flip-flops, two clock leaves, 45 copied gates, four ties, five buffers on
-# the wires between the sites) and 16 removed.
-# The patch touches 134 nets; the router also rips up and rebuilds neighbours in
-# the windows it opens.
+# the wires between the sites) and 16 removed. The patch touches 139 nets, and the
+# router also rips up and rebuilds neighbours in the windows it opens (1.35 times
+# the touched nets on an earlier patch), so the bound is 1.5 times 139.
 [[goal]]
 figure = "cells_added"
 max = 62
@@ -105,4 +105,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 200
+max = 210
