@@ -48,7 +48,7 @@ define expect_digest_failure
 	@echo "ok: $(1) rejected: $$(grep -h "$(3)" $(LAYOUT_DIGEST_CASES)/$(1).log | head -1)"
 endef
 
-.PHONY: release11-src release11-bench release11-model release11-synth release11-patch release11-layout release11-equiv release11-own-checks release11-signoff release11-views release11-handoff functional-patch-cases release11-mutant-proofs
+.PHONY: release11-src release11-bench release11-model release11-synth release11-patch release11-layout release11-equiv release11-own-checks release11-signoff release11-views release11-handoff functional-patch-cases release11-mutant-proofs release11-patch-paths
 
 $(R11)/src.sha256: FORCE
 	$(call digest,$@,$(R11_PATCHES) $(R11_SOURCES) design.json scripts/patched_design.py flow/release11.mk)
@@ -202,3 +202,17 @@ functional-patch-cases:
 runs/009-patch-sites.png: $(R11)/eco.done scripts/patch_picture.py scripts/layout_picture.py
 	$(KLAYOUT_PYTHON) scripts/patch_picture.py --def $(R11_RESULTS)/eco/6_final.def $(foreach l,$(FLOORPLAN_LEFS),--lef $(l)) \
 		--patch $(R11_PATCH)/patch.tcl --report $(R11_PATCH)/patch.txt --out $@
+
+# WORST PATHS OF THE PATCH
+# Into the changed FIFO bits in both releases, and through the patch's cells in
+# release 1.1
+R11_PATCH_CELLS = eco_* u_tagger.lock_history* u_tagger.entry_lock_lost* u_sequencer.u_outbound.tag_lost*
+
+release11-patch-paths: $(R11)/eco.done
+	DB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef PATCH_CELLS="" REPORT=$(R11)/patch_paths_1.0.txt \
+		$(PNR_RUN) flow/report_patch_paths.tcl > $(R11)/patch_paths_1.0.log 2>&1 || (tail -20 $(R11)/patch_paths_1.0.log; exit 1)
+	DB=$(R11_RESULTS)/eco/6_final.odb SPEF=$(R11_RESULTS)/eco/6_final.spef PATCH_CELLS="$(R11_PATCH_CELLS)" \
+		REPORT=$(R11)/patch_paths_1.1.txt $(PNR_RUN) flow/report_patch_paths.tcl > $(R11)/patch_paths_1.1.log 2>&1 \
+		|| (tail -20 $(R11)/patch_paths_1.1.log; exit 1)
+	@echo "== release 1.0"; cat $(R11)/patch_paths_1.0.txt
+	@echo "== release 1.1"; head -5 $(R11)/patch_paths_1.1.txt
