@@ -217,3 +217,10 @@ overflows before detailed routing, and the router finishes with no violations. F
 C3, setup after the clock tree reads within 0.1 ns of the routed sign-off figure,
 and for C4 the tree has 9 levels and about 1.5 ns of insertion at the slow corner.
 
+For E1 and E2, ``+test=tag_loss``, ``+test=phase_jump`` and ``+test=threshold_zero``
+pass on the patched RTL and in the sign-off's gate simulation of the routed release
+1.1 netlist, and each of six wrong versions of the rule fails at least one of the
+bench's runs. For E3, the release 1.1 sign-off passes setup and hold in both modes
+(+0.362 ns and +0.098 ns) and [frozen] with 62 cells added, 16 removed and none moved.
+For E4, the new leaves arrive within 39 ps of their neighbours and the electrical and
+clock checks pass (``runs/009-release-1.1``). E5 has no test.

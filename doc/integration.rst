@@ -8,12 +8,51 @@ and fast corners, the routed netlist, SPEF, the constraints of both modes and th
 order of its scan chains. These notes are for the chip's floorplan, power, clock,
 timing and test owners.
 
-Every figure names the run behind it. ``runs/008-release`` is the release layout,
-built from a clean checkout, whose ECO stage's results (the flow variant ``eco``) are
-handed over, together with the whole sign-off of that layout. Where the sign-off
+Every figure names the run behind it. ``runs/009-release-1.1`` is the layout of
+release 1.1, which is handed over: the release 1.0 layout of ``runs/008-release`` with
+one functional patch. Both were built from a clean checkout and signed off whole.
+Where a figure below moved with the patch, the release 1.1 value is given. Where the sign-off
 reports no figure, the scripts named below read it from the routed DEF and from the
 sign-off's extraction. Figures that rest on the typical corner alone are marked as
 estimates.
+
+Release 1.1
+-----------
+
+Release 1.1 adds one bit to the ``TIME_TAG`` header, bit 18, ``lock_lost``. The
+processor must not difference the carrier phase of a tag that has it set against the
+previous tag that it received. The rule is in the interface note (Ranging modem
+interface, Outbound packets) and the specification (section Loss of lock). Release
+1.0 sends the bit as zero, so software written for release 1.1 must not take a zero
+from a release 1.0 block as a promise of continuous lock. Nothing else at the ports
+changes: no port, packet length, register or latency.
+
+The patch leaves the outline, the pins, the power grid, every release 1.0 cell's place
+and the clock tree's cells as they were. It adds 62 cells and removes 16
+(``runs/009-release-1.1``), and the abstract's pins and blockages are those of release
+1.0. These figures moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Flip-flops, all on scan chains
+     - 6,533
+     - 6,539
+   * - Scan chain 2, chain 3
+     - 886, 886
+     - 891, 887
+   * - Cells placed, cell area
+     - 58,748, 895,633 um2
+     - 58,794, 896,388 um2
+   * - Setup and hold slack, worst
+     - +0.360 ns, +0.095 ns
+     - +0.362 ns, +0.098 ns
+   * - Power at the workload, typical corner
+     - 46.0 mW
+     - 46.1 mW
 
 Outline and pins
 ----------------
@@ -303,7 +342,10 @@ the specification's uncertainty and 5% derates.
      - +0.126 ns
 
 The slacks are the worst of each port group in the sign-off's timing reports (mode
-``func``, or ``shift`` for the scan rows). The block's worst setup path of all starts
+``func``, or ``shift`` for the scan rows). The table is that of release 1.0. No port
+path runs through a cell of the release 1.1 patch. The release 1.1 sign-off gives the
+same worst output slacks (``frame_out``, +2.891 ns and +0.211 ns), and the other rows
+were not derived again for it. The block's worst setup path of all starts
 at ``sample_valid``, so the sample stream's budget is the one that the chip must
 hold most strictly.
 
@@ -394,7 +436,7 @@ clock ports carry the 25 MHz shift clock, and both resets are held high, because
 all clock gates. Each ``scan_out`` is the last flip-flop of its chain gated with
 ``scan_en``, so it is low in functional operation.
 
-.. list-table:: Scan chains (runs/008-release)
+.. list-table:: Scan chains (runs/009-release-1.1)
    :header-rows: 1
    :widths: 20 20 20 40
 
@@ -402,7 +444,7 @@ all clock gates. Each ``scan_out`` is the last flip-flop of its chain gated with
      - Clock
      - Flip-flops each
      - Ports
-   * - 0, 2, 3, 4, 6
+   * - 0, 4, 6
      - ``clk_core``
      - 886
      - ``scan_in[k]`` to ``scan_out[k]``
@@ -410,16 +452,26 @@ all clock gates. Each ``scan_out`` is the last flip-flop of its chain gated with
      - ``clk_core``
      - 885
      - ``scan_in[k]`` to ``scan_out[k]``
+   * - 2
+     - ``clk_core``
+     - 891
+     - ``scan_in[2]`` to ``scan_out[2]``
+   * - 3
+     - ``clk_core``
+     - 887
+     - ``scan_in[3]`` to ``scan_out[3]``
    * - 7
      - ``clk_fabric``
      - 333
      - ``scan_in[7]`` to ``scan_out[7]``
 
-All 6,533 flip-flops of the block are scan flip-flops on these chains, no link of a
+All 6,539 flip-flops of the block are scan flip-flops on these chains, no link of a
 chain inverts, and no chain ends on a synchronizer's first stage. The order of each
 chain from ``scan_in`` to ``scan_out``, with the cell and place of every flip-flop, is
 in ``scan_chains.txt`` of the hand-off views, which ``scripts/scan_order.py`` writes
-from the routed DEF. Shift timing is in the table of budgets above.
+from the routed DEF. Release 1.1 put its five new tagger flip-flops at positions 241
+to 245 of chain 2 and its lost-tag flag at position 749 of chain 3. Shift timing is in
+the table of budgets above.
 
 While the chains shift, the frame stages and the registers behind the link outputs
 shift scan data too, so ``frame_out`` and the link outputs toggle in test mode. The
@@ -486,8 +538,9 @@ and the density check over the block's outline are left to the chip.
 Open and waived items
 ---------------------
 
-The whole sign-off of ``runs/008-release`` passed 28 checks and gave SIGNOFF OPEN, so
-the block is not signed off. Its one open item is the mutant score below. The run
+The whole sign-off of ``runs/008-release`` passed 28 checks and gave SIGNOFF OPEN, and
+so did that of release 1.1 with its own configuration (``runs/009-release-1.1``), so
+neither release is signed off. The one open item of each is the mutant score below. The run
 wrote its main figures to ``runs/signoff.csv``, which later runs are held to. The
 search goal is met, since the workload's search takes 9,349 cycles with two
 multipliers and the locked bound for two is 11,000. The project's checks (scan

@@ -91,3 +91,11 @@ followed.
      - none before detailed routing; 0 router violations
      - 0; 0 with the extra rules (a record, 60 minutes)
      - 895,633 cells; 54.4%
+   * - 009-release-1.1 (49,162 cells)
+     - Functional ECO on the 008 database (62 cells added, 16 removed, none moved); GDS and sign-off from a clean checkout, SIGNOFF OPEN
+     - +0.362
+     - 0
+     - +0.098 (fast)
+     - incremental; 0 router violations
+     - 0
+     - 896,388 cells; 54.4%

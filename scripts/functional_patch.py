@@ -933,7 +933,8 @@ def main():
 
     report.append(f"cells: {len(patch_cells)} added ({len(added_registers)} flip-flops, "
                   f"{len(leaves)} clock leaves, {len(copies)} copied gates, "
-                  f"{sum(1 for c in patch_cells if c.startswith(arguments.prefix + 'tie'))} ties), "
+                  f"{sum(1 for c in patch_cells if c.startswith(arguments.prefix + 'tie'))} ties, "
+                  f"{sum(1 for c in patch_cells if c.startswith(arguments.prefix + 'buffer'))} buffers), "
                   f"{len(removed)} removed; {len(reused)} layout nets reused")
     for inst, master in patch_cells.items():
         x, y = position[inst]
