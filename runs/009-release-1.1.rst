@@ -300,7 +300,11 @@ The release 1.0 layout was built again by ``make eco`` from an empty build/ at c
 393fa6a. Its DEF equals the release layout byte for byte (sha256 ``3b1645007938…``,
 the same as in runs/008-release). The GDS carries its write dates, so its digest is
 taken with them set to zero. Both digests are in ``runs/release-1.0.sha256``, and
-``make release10-check`` compares a build with them.
+``make release10-check`` compares a build with them. The clean checkout of commit
+b6bc2f2 (above) rebuilt both to the record. In the same folder, updated to commit
+8709b2e, ``make signoff`` ran the whole release 1.0 sign-off again in 19 minutes:
+SIGNOFF OPEN, 29 passed (the record check included), open: mutants. Its own checks
+and the eight mutant proofs passed.
 
 What failed on the way
 ----------------------
