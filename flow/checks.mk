@@ -27,7 +27,7 @@ own-checks:
 scan-shift:
 	@mkdir -p $(REPORTS)
 	python3 scripts/scan_shift.py --netlist $(ROUTED_NETLIST) $(CHECK_LEFS) $(CELL_MODELS) $(SRAM_MODELS) \
-		--bench tb/scan_shift_tb.sv --simulator "$(SIM_RUN)" --work $(CHECKS_BUILD)/scan_shift \
+		$(if $(SCAN_SPARES),--spare '$(SCAN_SPARES)') --bench tb/scan_shift_tb.sv --simulator "$(SIM_RUN)" --work $(CHECKS_BUILD)/scan_shift \
 		> $(REPORTS)/scan_shift.txt 2>&1; status=$$?; cat $(REPORTS)/scan_shift.txt; exit $$status
 
 four-state:
@@ -101,6 +101,16 @@ own-check-cases:
 	sed '/ c5_f1 /s/SCE(scan_enable)/SCE(zero)/' tests/cases/scan_shift/chains.v > $(CASES_BUILD)/scan_enable_tied.v
 	$(call expect_failure,scan_broken_link,$(SCAN_CASE) --netlist $(CASES_BUILD)/broken_link.v --work $(CASES_BUILD)/broken_link,chain 3 broken)
 	$(call expect_failure,scan_enable_tied,$(SCAN_CASE) --netlist $(CASES_BUILD)/scan_enable_tied.v --work $(CASES_BUILD)/scan_enable_tied,chain 5: FAIL)
+
+	@# a spare flip-flop with its clock tied is left out by name, and one with a clock is not
+	sed 's|^ // CHAIN 0$$| sg13g2_sdfrbpq_1 spare_i001_dff0 (.CLK(zero), .D(zero), .RESET_B(scan_enable), .SCD(zero), .SCE(zero));\n // CHAIN 0|' \
+		tests/cases/scan_shift/chains.v > $(CASES_BUILD)/spare_tied.v
+	sed 's|^ // CHAIN 0$$| sg13g2_sdfrbpq_1 spare_i001_dff0 (.CLK(core_leaf), .D(zero), .RESET_B(scan_enable), .SCD(zero), .SCE(zero));\n // CHAIN 0|' \
+		tests/cases/scan_shift/chains.v > $(CASES_BUILD)/spare_clocked.v
+	$(SCAN_CASE) --spare 'spare_*' --netlist $(CASES_BUILD)/spare_tied.v --work $(CASES_BUILD)/spare_tied > $(CASES_BUILD)/spare_tied.log
+	@grep -q "1 unused spare flip-flops" $(CASES_BUILD)/spare_tied.log || { echo "FAIL: the tied spare was not left out"; exit 1; }
+	@echo "ok: spare_tied passes: $$(grep unused $(CASES_BUILD)/spare_tied.log)"
+	$(call expect_failure,scan_spare_clocked,$(SCAN_CASE) --spare 'spare_*' --netlist $(CASES_BUILD)/spare_clocked.v --work $(CASES_BUILD)/spare_clocked,1 scan flip-flops are on no chain)
 
 	@# the reset taken off the flip-flop behind link_out_valid
 	mkdir -p $(CASES_BUILD)/four_state_rtl

@@ -381,6 +381,14 @@ foreach entry $plan_regions {
   if {![dict size $members]} {
     error "triplication region $name: no cells under [join $prefixes ,]$letter"
   }
+
+  # Spare islands of this copy, set into its bands when they were added. Outside
+  # the group the legalizer would move them out of the region.
+  foreach inst [$block getInsts] {
+    if {[regexp "^spare_i\[0-9\]+${letter}_" [$inst getName]] && [band_distance $inst $boxes $dbu] == 0.0} {
+      dict set members [$inst getName] $inst
+    }
+  }
   set added 0
   dict for {inst_name region_name} $owner {
     if {$region_name eq $name} {

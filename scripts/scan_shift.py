@@ -2,6 +2,7 @@
 """Shift a pattern through every scan chain of a netlist and check each scan output."""
 
 import argparse
+import fnmatch
 import re
 import shlex
 import subprocess
@@ -15,6 +16,7 @@ MARGIN = 64                           # shift cycles beyond the longest chain
 FLOP = re.compile(r"sg13g2_sdf")
 INVERTER = re.compile(r"sg13g2_inv_")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 
 # The flops' Q gets a delay in the run-time copy of the cell models, because with
 # zero-delay clock buffers a flop can otherwise see its neighbour's new Q in the
@@ -272,6 +274,7 @@ def main():
     parser.add_argument("--simulator", required=True, help="command: TOP FILELIST PLUSARGS...")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=float, default=600.0)
+    parser.add_argument("--spare", help="name pattern of spare flip-flops, left out when on no chain")
     arguments = parser.parse_args()
 
     for path in [arguments.netlist, arguments.cells, arguments.primitives, arguments.bench,
@@ -291,6 +294,17 @@ def main():
     for order, _ in chains:
         chained.update(order)
     loose = sorted(flops - chained)
+    # A spare flip-flop is unused while its clock is tied; one that a fix has
+    # clocked must be on a chain like any other.
+    if arguments.spare:
+        def tied(name):
+            net = netlist.pin(name, "CLK")
+            driver = netlist.driver.get(net) if net else None
+            return net is None or net in ("1'b0", "1'b1") or (driver and TIE.match(netlist.master(driver[0])))
+
+        spares = [name for name in loose if fnmatch.fnmatchcase(name, arguments.spare) and tied(name)]
+        loose = [name for name in loose if name not in spares]
+        print(f"{len(spares)} unused spare flip-flops ({arguments.spare}, clock tied) left out")
     for chain, (order, inversion) in enumerate(chains):
         print(f"chain {chain}: {len(order)} flip-flops, {order[0]} to {order[-1]}"
               f"{', inverting' if inversion else ''}")

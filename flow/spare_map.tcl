@@ -1,0 +1,42 @@
+# Spare-cell map of the final database: island, instance, cell, place and band
+read_db $::env(DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Bands of the triplication regions
+set bands {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend bands [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# The map gives orientations as the DEF does
+set def_orient {R0 N MX FS R180 S MY FN R90 W R270 E MXR90 FW MYR90 FE}
+
+set rows {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_(i[0-9]+[abc]?)_} $name -> island]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set band "-"
+  foreach entry $bands {
+    lassign $entry region x0 y0 x1 y1
+    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+      set band $region
+    }
+  }
+  lassign [$inst getLocation] x y
+  lappend rows [format "%s,%s,%s,%.3f,%.3f,%s,%s" $island $name [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [dict get $def_orient [$inst getOrient]] $band]
+}
+if {![llength $rows]} {
+  error "spare map: no spare cells in $::env(DB)"
+}
+set out [open $::env(MAP) w]
+puts $out "island,instance,cell,x_um,y_um,orient,band"
+puts $out [join [lsort $rows] "\n"]
+close $out
+puts "spare map: [llength $rows] cells written to $::env(MAP)"
