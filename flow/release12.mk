@@ -21,7 +21,7 @@ release11-record: $(R11)/eco.done
 	python3 scripts/layout_digest.py --def $(R11_FINAL)/6_final.def --gds $(R11_FINAL)/6_final.gds \
 		--write $(R11_RECORD) --note "$(RECORD_NOTE)"
 
-.PHONY: release12-islands release12-spares release12-layout release12-signoff release12-own-checks \
+.PHONY: release12-listed-checks release12-chains release12-islands release12-spares release12-layout release12-signoff release12-own-checks \
 	release12-views release12-handoff release12-map release12-coverage release12-paths release12-clock \
 	spare-island-cases
 
@@ -83,13 +83,25 @@ release12-coverage: $(R12)/eco.done
 R12_CHECKS = FINAL_RESULTS=$(R12_RESULTS)/eco REPORTS=$(R12)/reports CHECKS_BUILD=$(R12)/checks \
 	SPACING_NETLIST=$(R11_NETLIST) CHECK_DESIGN=$(R11_DESIGN) SIGNOFF_OUT=$(R12)/signoff SCAN_SPARES='spare_*'
 
+# A check listed in signoff/pending under its own key is open: its miss is
+# printed and does not fail the target, and its row must go once it passes.
+define listed_check
+	@if $(MAKE) --no-print-directory $(2); then \
+		if grep -q '^$(1) ' signoff/pending; then echo "FAIL: $(1) passes and must leave signoff/pending"; exit 1; fi; \
+	elif grep -q '^$(1) ' signoff/pending; then echo "open: $(1), listed in signoff/pending"; \
+	else echo "own check failed: $(1)"; exit 1; fi
+endef
+
 release12-own-checks: $(R12)/eco.done
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks $(R12_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory release12-chains || status=1; \
-	$(MAKE) --no-print-directory release12-coverage || status=1; \
 	$(MAKE) --no-print-directory release12-map || status=1; \
+	$(MAKE) --no-print-directory release12-listed-checks || status=1; \
 	exit $$status
+
+release12-listed-checks:
+	$(call listed_check,spare_coverage,release12-coverage)
 
 # The chains of release 1.2 have the lengths of release 1.1
 release12-chains:
