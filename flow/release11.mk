@@ -103,18 +103,23 @@ R11_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.
 	$(foreach m,$(SRAMS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
 R11_RESULTS = $(R11_FLOW)/results/ihp-sg13g2/ranging_modem
 
-# The data file is written again only when its content changes.
-$(R11_PATCH)/patch.tcl: $(R11_NETLIST) $(FLOW_BUILD)/eco.done scripts/functional_patch.py
+# The data file is written again only when its content changes, and the stamp
+# records the run.
+$(R11_PATCH)/patch.stamp: $(R11_NETLIST) $(FLOW_BUILD)/eco.done scripts/functional_patch.py
 	@mkdir -p $(R11_PATCH)
 	python3 scripts/functional_patch.py --def $(FINAL_RESULTS)/6_final.def --netlist $(R11_NETLIST) \
 		$(foreach l,$(R11_LIBS),--lib $(l)) --inserted 'scan_out*' $(foreach s,$(R11_PATCH_SITES),--site '$(s)') \
-		--tcl $@.new --report $(R11_PATCH)/patch.txt
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+		--tcl $(R11_PATCH)/patch.tcl.new --report $(R11_PATCH)/patch.txt
+	cmp -s $(R11_PATCH)/patch.tcl.new $(R11_PATCH)/patch.tcl && rm $(R11_PATCH)/patch.tcl.new \
+		|| mv $(R11_PATCH)/patch.tcl.new $(R11_PATCH)/patch.tcl
+	touch $@
+
+$(R11_PATCH)/patch.tcl: $(R11_PATCH)/patch.stamp ;
 
 # The patch is the edit of an ECO round without timing repair: new cells are
 # legalized with every release 1.0 cell locked, and only touched nets are
 # routed again. The timing ECO stage of release 1.0 follows.
-$(R11)/patch.sha256: FORCE $(R11_PATCH)/patch.tcl
+$(R11)/patch.sha256: FORCE $(R11_PATCH)/patch.stamp
 	$(call digest,$@,$(R11_PATCH)/patch.tcl $(FINAL_RESULTS)/6_final.odb flow/functional_patch.tcl $(ECO_SETTINGS))
 
 $(R11)/patch.done: $(R11)/patch.sha256

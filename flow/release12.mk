@@ -22,24 +22,26 @@ release11-record: $(R11)/eco.done
 		--write $(R11_RECORD) --note "$(RECORD_NOTE)"
 
 .PHONY: release12-listed-checks release12-chains release12-islands release12-spares release12-layout release12-signoff release12-own-checks \
-	release12-views release12-handoff release12-map release12-coverage release12-paths release12-clock \
+	release12-views release12-handoff release12-map release12-coverage release12-paths compare-paths-cases \
 	spare-island-cases
 
 # ISLANDS
-# Worked out from the routed release 1.1 DEF; the data file is written again
-# only when its content changes.
-$(R12_SPARES)/spares.tcl: $(R11)/eco.done scripts/spare_islands.py
+# Worked out from the routed release 1.1 DEF. The data file is written again
+# only when its content changes, and the stamp records the run.
+$(R12_SPARES)/spares.stamp: $(R11)/eco.done scripts/spare_islands.py
 	@mkdir -p $(R12_SPARES)
 	python3 scripts/spare_islands.py --def $(R11_FINAL)/6_final.def $(CHECK_LEFS) \
-		--tcl $@.new --report $(R12_SPARES)/islands.txt --plan $(R12_SPARES)/plan.csv
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+		--tcl $(R12_SPARES)/spares.tcl.new --report $(R12_SPARES)/islands.txt --plan $(R12_SPARES)/plan.csv
+	cmp -s $(R12_SPARES)/spares.tcl.new $(R12_SPARES)/spares.tcl && rm $(R12_SPARES)/spares.tcl.new \
+		|| mv $(R12_SPARES)/spares.tcl.new $(R12_SPARES)/spares.tcl
+	touch $@
 
-release12-islands: $(R12_SPARES)/spares.tcl
+release12-islands: $(R12_SPARES)/spares.stamp
 
 # The insertion is the edit of an ECO round without timing repair: the spares
 # are placed with every release 1.1 cell locked, and only their tie nets are
 # routed. The timing ECO stage of release 1.0 follows.
-$(R12)/spares.sha256: FORCE $(R12_SPARES)/spares.tcl
+$(R12)/spares.sha256: FORCE $(R12_SPARES)/spares.stamp
 	$(call digest,$@,$(R12_SPARES)/spares.tcl $(R11_FINAL)/6_final.odb flow/spare_islands.tcl $(ECO_SETTINGS))
 
 $(R12)/spares.done: $(R12)/spares.sha256
@@ -135,12 +137,20 @@ release12-handoff: $(R12)/eco.done
 	$(MAKE) --no-print-directory handoff $(R12_HANDOFF)
 	$(MAKE) --no-print-directory release12-map
 
-# WORST PATHS AND CLOCK TREE AGAINST RELEASE 1.1
-release12-paths: $(R12)/eco.done
-	DB=$(R12_RESULTS)/eco/6_final.odb SPEF=$(R12_RESULTS)/eco/6_final.spef PATCH_CELLS="spare_*" \
-		REPORT=$(R12)/paths_1.2.txt $(PNR_RUN) flow/report_patch_paths.tcl > $(R12)/paths_1.2.log 2>&1 \
-		|| (tail -20 $(R12)/paths_1.2.log; exit 1)
-	@head -20 $(R12)/paths_1.2.txt
+# WORST PATHS AGAINST RELEASE 1.1
+# From the timing reports of the two releases' whole sign-off runs; the worst
+# slack of each mode and check may move by 0.02 ns at most.
+release12-paths:
+	python3 scripts/compare_paths.py --before $(R11)/signoff/timing --after $(R12)/signoff/timing | tee $(R12)/reports/paths.txt
+
+# A setup slack 50 ps worse must fail
+compare-paths-cases:
+	@mkdir -p $(R12)
+	python3 scripts/compare_paths.py --before tests/cases/compare_paths/before --after tests/cases/compare_paths/before > /dev/null
+	@if python3 scripts/compare_paths.py --before tests/cases/compare_paths/before \
+		--after tests/cases/compare_paths/after > $(R12)/compare-paths-case.log 2>&1; then echo "FAIL: a 50 ps loss passed"; exit 1; fi
+	@grep -q "FAIL: the worst slack moved" $(R12)/compare-paths-case.log || { echo "FAIL: no message"; exit 1; }
+	@echo "ok: a 50 ps loss of setup slack is rejected"
 
 # INSERTION SCRIPT ON A SMALL CASE
 # One SRAM with its pin keep-out, one triplication zone and a few registers:
@@ -163,3 +173,8 @@ spare-island-cases:
 		&& ! grep -q " 0 copy registers have no island" $(R12)/island-cases/full.txt \
 		|| { echo "FAIL: full bands not reported"; exit 1; }
 	@echo "ok: full bands reported: $$(grep 'copy registers have no island' $(R12)/island-cases/full.txt | head -1)"
+
+# PICTURE OF THE ISLANDS
+runs/010-spare-islands.png: $(R12)/eco.done scripts/spare_picture.py scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py --def $(R12_RESULTS)/eco/6_final.def $(foreach l,$(FLOORPLAN_LEFS),--lef $(l)) \
+		--coverage $(R12)/reports/spare_coverage.txt --out $@
