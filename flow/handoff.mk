@@ -94,7 +94,8 @@ $(HANDOFF_VIEWS)/triplet_spacing.txt: $(HANDOFF_RESULTS)/6_final.def $(HANDOFF_R
 # SCAN CHAIN ORDER
 $(HANDOFF_VIEWS)/scan_chains.txt: $(HANDOFF_RESULTS)/6_final.def scripts/scan_order.py
 	@mkdir -p $(HANDOFF_VIEWS)
-	python3 scripts/scan_order.py --def $< $(foreach l,$(FLOORPLAN_LEFS),--lef $(l)) --out $@
+	python3 scripts/scan_order.py --def $< $(foreach l,$(FLOORPLAN_LEFS),--lef $(l)) \
+		$(if $(SCAN_SPARES),--spare '$(SCAN_SPARES)') --out $@
 
 # PIN MAP OF THE INTEGRATION NOTES
 # Generated from the routed DEF and committed with the notes

@@ -63,8 +63,9 @@ release12-spares: $(R12)/spares.done
 release12-layout: $(R12)/eco.done
 
 # SPARE-CELL MAP
-# Written from the final database, then read back against the DEF both ways
-R12_MAP = $(R12)/handoff/spare_map.csv
+# Written from the final database among the views, then read back against the
+# DEF both ways
+R12_MAP = $(R12)/views/spare_map.csv
 R12_SPARE_CHECKS = SPARE_DEF=$(R12_RESULTS)/eco/6_final.def SPARE_MAP=$(R12_MAP) SPARE_REPORTS=$(R12)/reports
 
 $(R12_MAP): $(R12)/eco.done flow/spare_map.tcl
@@ -128,14 +129,16 @@ R12_HANDOFF = -o $(FLOW_BUILD)/eco.done FINAL_RESULTS=$(R12_RESULTS)/eco HANDOFF
 	VIEWS_DIR=$(R12)/views VIEWS_WORK=$(R12)/views-abstract HANDOFF_VIEWS=$(R12)/views \
 	HANDOFF_WORK=$(R12)/handoff-work HANDOFF_DIR=$(R12)/handoff RUN_NAME=$(R12_RUN_NAME) \
 	VIEWS_RTL="$(R11_RTL)" VIEWS_STAGES=$(R11_SYNTH)/stages HANDOFF_DESIGN=$(R11_DESIGN) \
-	HANDOFF_PACKAGE=$(R11_SRC)/rtl/ranging_modem_pkg.sv HANDOFF_MODEL_SOURCE=$(R11_SRC)/model
+	HANDOFF_PACKAGE=$(R11_SRC)/rtl/ranging_modem_pkg.sv HANDOFF_MODEL_SOURCE=$(R11_SRC)/model \
+	SCAN_SPARES='spare_*'
 
 release12-views: $(R12)/eco.done
 	$(MAKE) --no-print-directory views $(R12_HANDOFF)
 
 release12-handoff: $(R12)/eco.done
-	$(MAKE) --no-print-directory handoff $(R12_HANDOFF)
 	$(MAKE) --no-print-directory release12-map
+	$(MAKE) --no-print-directory handoff $(R12_HANDOFF)
+	@test -s $(R12)/handoff/spare_map.csv || { echo "FAIL: the hand-off has no spare map"; exit 1; }
 
 # WORST PATHS AGAINST RELEASE 1.1
 # From the timing reports of the two releases' whole sign-off runs; the worst

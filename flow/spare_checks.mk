@@ -1,7 +1,7 @@
 # SPARE CELLS OF RELEASE 1.2
 # Both checks take the routed DEF of the layout stage as it stands.
 SPARE_DEF ?= build/release-1.2/flow/results/ihp-sg13g2/ranging_modem/eco/6_final.def
-SPARE_MAP ?= build/release-1.2/handoff/spare_map.csv
+SPARE_MAP ?= build/release-1.2/views/spare_map.csv
 SPARE_REPORTS ?= build/release-1.2/reports
 SPARE_LEFS = $(foreach l,$(FLOORPLAN_LEFS),--lef $(l))
 

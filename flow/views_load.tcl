@@ -27,8 +27,19 @@ read_spef $::env(SPEF)
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Every driver has parasitics but the outputs left open, which have no net (the
+# spare cells' outputs of release 1.2)
+set open_outputs 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+      incr open_outputs
+    }
+  }
+}
 with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated != $open_outputs
+    || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
   puts $annotation
-  error "the parasitics do not cover every net of $::env(DB)"
+  error "the parasitics do not cover every net of $::env(DB) ($open_outputs outputs are open)"
 }

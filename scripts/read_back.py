@@ -54,13 +54,46 @@ def check_spef(arguments, work):
     log, text = run_timer(arguments.timer, work, "spef", arguments.liberty, arguments.netlist,
                           spef=arguments.spef)
     faults = warnings(text)
+    open_pins = open_outputs(arguments.netlist, arguments.liberty)
     for kind in ("unannotated", "partially unannotated"):
-        found = re.search(rf"Found (\d+) {kind} drivers", text)
+        found = re.search(rf"^Found (\d+) {kind} drivers\.?$(.*?)(?=^Found |\Z)", text, flags=re.M | re.S)
         if not found:
             faults.append(f"no count of {kind} drivers in the log")
-        elif int(found.group(1)):
-            faults.append(f"{found.group(1)} {kind} drivers")
-    return log, faults, "every driver annotated, no unmatched name"
+            continue
+        listed = [line.strip() for line in found.group(2).splitlines() if re.match(r"^\s*\S+/\S+\s*$", line)]
+        if len(listed) != int(found.group(1)):
+            faults.append(f"{found.group(1)} {kind} drivers, {len(listed)} listed")
+        # An output left open has no net and so no parasitics (the spare cells)
+        others = [pin for pin in listed if kind != "unannotated" or pin not in open_pins]
+        if others:
+            faults.append(f"{len(others)} {kind} drivers, such as {others[0]}")
+    return log, faults, f"every driver annotated but {len(open_pins)} open outputs, no unmatched name"
+
+
+def open_outputs(netlist, liberty):
+    """Output pins that the netlist leaves unconnected, as instance/pin."""
+    outputs = {}
+    for path in liberty:
+        cell = None
+        for line in Path(path).read_text().splitlines():
+            found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if found:
+                cell = found.group(1)
+                continue
+            found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+            if found:
+                pin = found.group(1)
+                continue
+            if cell and re.match(r"\s*direction\s*:\s*\"?output", line):
+                outputs.setdefault(cell, set()).add(pin)
+    text = Path(netlist).read_text()
+    found = set()
+    for master, name, body in re.findall(r"^\s*(\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", text, flags=re.M | re.S):
+        connected = set(re.findall(r"\.(\w+)\s*\(", body))
+        for pin in outputs.get(master, ()):
+            if pin not in connected:
+                found.add(f"{name.strip().lstrip(chr(92))}/{pin}")
+    return found
 
 
 def check_sdc(arguments, work):

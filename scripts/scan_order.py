@@ -2,6 +2,7 @@
 """Order of the flip-flops on every scan chain of the routed block, scan_in to scan_out."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -9,6 +10,7 @@ from pathlib import Path
 
 CHAINS = 8
 FLOP = re.compile(r"sg13g2_sdf")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp")
@@ -213,6 +215,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="cell LEF files, for pin directions")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--spare", help="name pattern of spare flip-flops, left out while their clock is tied")
     args = parser.parse_args()
 
     try:
@@ -231,13 +234,22 @@ def main():
 
     flops = {inst for inst, (cell, _, _) in components.items() if FLOP.match(cell)}
     on_chains = {inst for order, _, _ in chains for inst, _ in order}
-    if flops != on_chains:
-        missing = sorted(flops - on_chains)
+    spares = set()
+    if args.spare:
+        for inst in flops - on_chains:
+            clock = netlist.pin_net.get((inst, "CLK"))
+            driver = netlist.driver(clock) if clock else None
+            tied = clock is None or (driver and driver[0] != "PIN" and TIE.match(netlist.cell(driver[0])))
+            if fnmatch.fnmatchcase(inst, args.spare) and tied:
+                spares.add(inst)
+    if flops - spares != on_chains:
+        missing = sorted(flops - spares - on_chains)
         sys.exit(f"scan_order: {len(missing)} scan flip-flops on no chain, such as {', '.join(missing[:3])}")
 
     lines = [f"Scan chains of {Path(args.def_path).name}, each from scan_in to scan_out.",
              "Position 1 is the flip-flop next to scan_in, and the last position drives scan_out.",
              "A flip-flop marked 'inverted' holds the complement of the bit shifted in.",
+             *([f"{len(spares)} unused spare flip-flops ({args.spare}, clock tied) are on no chain."] if spares else []),
              ""]
     for chain, (order, inverted, clock) in enumerate(chains):
         lines.append(f"chain {chain}  scan_in[{chain}] to scan_out[{chain}]  {len(order)} flip-flops  clock {clock}"
