@@ -203,6 +203,44 @@ release 1.0 (``runs/009-release-1.1``).
      - Stated in the specification.
      - None; no test can reach it
 
+Release 1.2 change
+------------------
+
+The spare-cell islands of release 1.2 were read against the floorplan, the
+triplication bands and the scan plan of the routed release 1.1 layout before they
+were built. They are added as a base-layer ECO on that database
+(``runs/010-release-1.2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 25 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - A plain 100 um grid cannot keep every register within 100 um of an island. The halo edges with SRAM pins lie at different heights, no grid offset puts a row within 50 um of all of them on their free sides, and a bank read register midway between columns ends about 117 um from the nearest island, on the paths with the tightest wire budget.
+     - Islands set out channel by channel: a full row along each pin-edge keep-out, rows and columns at most 100 um apart elsewhere, and the 100 um bound measured on the legalized DEF.
+     - Spare coverage report on the release 1.2 DEF, every register against the nearest island (seen to fail on ``tests/cases/spare_coverage``)
+   * - F2
+     - serious
+     - Rotating islands through copies a, b and c leaves a copy-a register up to 150 um from any copy-a island, and a fix that takes a nearer copy-b spare puts copy-a logic in a b band, where the bands no longer give the 10 um spacing.
+     - In each triplication zone a position holds a trio, one island in each copy's band of the same 56.7 um period.
+     - Spare coverage report per copy; triplet spacing report on the release 1.2 DEF
+   * - F3
+     - serious
+     - The test owner is told only of the spare flip-flops, but every spare's tied and open pins are untestable. A fix that wires only a spare flip-flop's clock leaves functional state outside every chain, and the chain check reads unused spares as scan cells on no chain.
+     - Integration notes: every spare of the map off the fault list, and a used spare flip-flop stitched into the nearest chain of its domain with the chain order issued again. The chain check leaves out unused spares by name.
+     - Chain check and scan shift simulation on the release 1.2 layout; integration notes
+   * - F4
+     - minor
+     - A nets-rerouted bound taken from the tie nets alone fails, because release 1.1 rerouted about one neighbour net per new cell beyond the touched nets.
+     - The bound is set before the whole run from both the tie nets and the new cells.
+     - [frozen] figures of the release 1.2 sign-off
+
 Results
 -------
 
@@ -224,3 +262,15 @@ bench's runs. For E3, the release 1.1 sign-off passes setup and hold in both mod
 (+0.362 ns and +0.098 ns) and [frozen] with 62 cells added, 16 removed and none moved.
 For E4, the new leaves arrive within 39 ps of their neighbours and the electrical and
 clock checks pass (``runs/009-release-1.1``). E5 has no test.
+
+For F1, every register outside the triplicated copies has an island within 90 um
+on the routed release 1.2 DEF, the bank read registers along the pin edges
+included (worst ``u_tbank0.read_data[42]``, 90.0 um). For F2, 766 of the 777 copy
+registers have an island of their own copy within 100 um, and 11 do not (worst
+132.6 um): their bands have no free runs for the island's flip-flops near them.
+This stays open. The spacing report still gives 11.34 um between copies. For F3,
+the chain check leaves out the 676 unused spare flip-flops, fails on a clocked spare
+off every chain in its bad case, and the scan shift passes through all eight chains
+with the lengths of release 1.1. For F4, the bound was 1.5 times the 1,690 tie nets
+and 6,084 new cells (11,661), and the sign-off measured 3,104 rerouted nets
+(``runs/010-release-1.2``).

@@ -8,13 +8,114 @@ and fast corners, the routed netlist, SPEF, the constraints of both modes and th
 order of its scan chains. These notes are for the chip's floorplan, power, clock,
 timing and test owners.
 
-Every figure names the run behind it. ``runs/009-release-1.1`` is the layout of
-release 1.1, which is handed over: the release 1.0 layout of ``runs/008-release`` with
-one functional patch. Both were built from a clean checkout and signed off whole.
-Where a figure below moved with the patch, the release 1.1 value is given. Where the sign-off
+Every figure names the run behind it. ``runs/010-release-1.2`` is the layout of
+release 1.2, which is handed over: the release 1.1 layout of ``runs/009-release-1.1``
+with spare-cell islands added, and release 1.1 is the release 1.0 layout of
+``runs/008-release`` with one functional patch. Each was built from a clean checkout
+and signed off whole. Where a figure below moved with a later release, the latest
+value is given. Where the sign-off
 reports no figure, the scripts named below read it from the routed DEF and from the
 sign-off's extraction. Figures that rest on the typical corner alone are marked as
 estimates.
+
+Release 1.2
+-----------
+
+Release 1.2 changes no function and no port. It adds 338 spare-cell islands to the
+routed release 1.1 database, so that later fixes can change the metal and via masks
+only (``runs/010-release-1.2``). No release 1.1 cell moved, was resized or removed,
+and no release 1.1 connection changed. The islands add 6,084 cells, about 91,400 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Cells placed, cell area
+     - 58,794, 896,388 um2
+     - 64,878, 987,765 um2
+   * - Utilization of the core
+     - 54.4%
+     - 57.7%
+   * - Setup and hold slack, worst (``func``)
+     - +0.362 ns, +0.098 ns
+     - +0.352 ns, +0.099 ns
+   * - Shift setup and hold slack, worst
+     - +2.158 ns, +0.114 ns
+     - +2.149 ns, +0.116 ns
+   * - ``clk_core`` mean insertion delay at the registers, slow corner
+     - 1.496 ns
+     - 1.501 ns
+   * - Power at the workload, typical corner (estimate), of which leakage
+     - 46.09 mW, 12.5 uW
+     - 46.13 mW, 13.5 uW
+   * - Static drop, worst rail
+     - 0.070%
+     - 0.070%
+
+Spare cells
+~~~~~~~~~~~
+
+Each island is one fixed group of 18 cells, named ``spare_<island>_<role>``: two
+scan flip-flops of the block's own type (``sg13g2_sdfrbpq_1``, ``dff0`` and
+``dff1``), one ``sg13g2_buf_4`` (``buf0``, the clock tree's leaf type), two
+inverters, two NAND2, two NOR2, one AOI22, one OAI21, one MUX2, one XOR2, four
+tie-low cells (``lo0`` to ``lo3``) and one tie-high cell (``hi0``). Every input is
+tied within its island: ``RESET_B`` high, every other input low, the clock pins
+included. No tie drives more than eight pins. The outputs are open. Spares are
+dont_touch in the database, are not clock tree sinks and are on no scan chain.
+
+An island named ``i<nnn>`` is plain. An island named ``i<nnn>a``, ``b`` or ``c``
+lies in a band of that copy of a triplication zone (the regions ``tmr_west_*`` and
+``tmr_x3_*``) and belongs to that copy's region. Its cells must only be used for
+that copy's logic, so that the 10 um between the copies stays as the bands give
+it. Where a position holds islands of all three copies in one band period (45
+positions), they share a number.
+
+The hand-off's ``spare_map.csv`` lists every spare: island, instance, cell, x and y
+of its placement origin in um, orientation as in the DEF, and band (``-`` for a
+plain island). ``make release12-map`` writes it from the final database and reads it
+back against the routed DEF both ways. In release 1.2, 172 islands are plain and
+166 lie in the copies' bands. Every register outside the triplicated copies has an
+island within 90 um, Manhattan, centre to centre. Eleven registers of the copies
+have no island of their own copy within 100 um (worst 132.6 um), because their
+bands have no free room for one near them (``runs/010-release-1.2``).
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A fix after release 1.2 takes spare cells and changes only the masks of Metal1 to
+TopMetal2 and their vias. Cells, places, fill and the base layers stay as they are,
+which the fix's own sign-off configuration checks with the [frozen] kind
+``base_layers`` against the release 1.2 DEF. A fix must:
+
+- take a spare's inputs off its tie net and leave the tie driving the rest, and use
+  an island of the right copy for any change to triplicated state, with the same
+  change made in the other two copies' islands
+- make a new clock leaf from an island's ``buf_4`` where a flip-flop needs a clock,
+  because the tree's leaves already drive the fanout limit of eight, and feed it from
+  the input net of a neighbouring leaf as release 1.1 did
+- stitch a used spare flip-flop into the nearest scan chain of its clock domain:
+  scan input from the previous flip-flop, the next flip-flop's scan input from its
+  output, and scan enable from the ``scan_en`` net where a buffer has a free load.
+  The chain order (``scan_chains.txt``) is then issued again with the new length,
+  so that the block keeps full scan
+- leave ``RESET_B`` of a used flip-flop on a reset net of its domain, or on its
+  island's tie-high net where the function has no reset
+
+The project's chain check leaves out spare flip-flops whose clock is still tied,
+and fails on a spare flip-flop that is clocked but on no chain.
+
+Test of the spares
+~~~~~~~~~~~~~~~~~~
+
+The spares are not testable: their inputs are tied and their outputs open. The test
+owner must take every cell of ``spare_map.csv`` off the fault list. The 6,084
+spares have 11,154 tied input pins (10,478 low, 676 high) and 4,394 open outputs,
+so their pins alone carry 31,096 stuck-at faults that no pattern can detect. The
+676 spare flip-flops are not scan cells of any chain, and the eight chains keep the
+lengths of release 1.1 (table below).
 
 Release 1.1
 -----------
@@ -539,13 +640,15 @@ Open and waived items
 ---------------------
 
 The whole sign-off of ``runs/008-release`` passed 28 checks and gave SIGNOFF OPEN, and
-so did that of release 1.1 with its own configuration (``runs/009-release-1.1``), so
-neither release is signed off. The one open item of each is the mutant score below. The run
+so did those of release 1.1 and release 1.2 with their own configurations
+(``runs/009-release-1.1``, ``runs/010-release-1.2``), so no release is signed off.
+The one open item of the sign-off command in each is the mutant score below. The run
 wrote its main figures to ``runs/signoff.csv``, which later runs are held to. The
 search goal is met, since the workload's search takes 9,349 cycles with two
 multipliers and the locked bound for two is 11,000. The project's checks (scan
 shift, four-state, triplet spacing, utilization, clock report and the mutant proofs)
-passed on the same layout.
+passed on the same layout. On release 1.2 the spare-cell map read-back and the chain
+lengths passed as well, and the spare coverage report failed as listed below.
 
 .. list-table::
    :header-rows: 1
@@ -563,6 +666,12 @@ passed on the same layout.
        limit.
      - open, listed as a fault of the command (``tool:``)
      - signoff/pending, runs/008-release
+   * - Release 1.2: eleven registers of the triplicated copies have no spare island of
+       their own copy within 100 um (worst 132.6 um), because their bands have no two
+       free runs for the island's flip-flops near them. The project's spare coverage
+       report fails on them.
+     - open, listed in signoff/pending (``spare_coverage``)
+     - runs/010-release-1.2
    * - DRC ran without the kit's extra rules, which take over an hour at this size,
        and without the density check. The GDS has no metal fill.
      - waived for the block, fill at the chip

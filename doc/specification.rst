@@ -583,3 +583,19 @@ raised to 40 rows, put a buffer every 151 um on each branch and gave a tree of 3
 levels. The four clock gates (loader, transform, peak search, tracking) sit in the
 tree, and the SRAM clock pins are delayed to within 0.25 ns of the registers' mean
 arrival. ``clk_fabric`` has a separate tree of four levels for its 333 registers.
+
+Spare cells (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds spare-cell islands to the routed release 1.1 layout, so that later
+fixes need new metal and via masks only. An island holds two ``sg13g2_sdfrbpq_1``,
+one ``sg13g2_buf_4``, two inverters, two NAND2, two NOR2, one AOI22, one OAI21, one
+MUX2 and one XOR2, with four tie-low and one tie-high cell, each tie driving at most
+eight pins. Inputs are tied (resets inactive, everything else low, clocks included)
+and outputs are open. The islands are set out channel by channel between the SRAMs'
+keep-outs: a full row along each keep-out with SRAM pins, and alternating rows and
+columns 90 um apart elsewhere, so that every point of a channel lies within 90 um of
+an island. In the triplication zones an island position holds one island in each
+copy's band of one period, and the islands of a copy's band belong to that copy's
+region. Registers still beyond 90 um get an island of their own.
+

@@ -99,3 +99,11 @@ followed.
      - incremental; 0 router violations
      - 0
      - 896,388 cells; 54.4%
+   * - 010-release-1.2 (49,162 cells, 6,084 spares)
+     - Spare-cell islands on the 009 database (6,084 cells added, none moved or removed); GDS and sign-off from a clean checkout, SIGNOFF OPEN
+     - +0.352
+     - 0
+     - +0.099 (fast)
+     - incremental; 0 router violations
+     - 0
+     - 987,765 cells; 57.7%

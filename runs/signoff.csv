@@ -27,3 +27,17 @@ ranging_modem_eco,setup_slack_ns,0.361708
 ranging_modem_eco,synth_cells,49162
 ranging_modem_eco,timed_endpoints,28694
 ranging_modem_eco,wire_length_um,3.79005e+06
+ranging_modem_spares,bench_search_cycles,9349
+ranging_modem_spares,cell_area_um2,987765
+ranging_modem_spares,core_area_um2,2.77455e+06
+ranging_modem_spares,die_area_um2,2.92017e+06
+ranging_modem_spares,excepted_endpoints,1976
+ranging_modem_spares,exceptions,12
+ranging_modem_spares,hold_slack_ns,0.098591
+ranging_modem_spares,max_delays_ns,7.52
+ranging_modem_spares,period_ns,7.52
+ranging_modem_spares,power_mw,46.1287
+ranging_modem_spares,setup_slack_ns,0.351767
+ranging_modem_spares,synth_cells,49162
+ranging_modem_spares,timed_endpoints,28694
+ranging_modem_spares,wire_length_um,3.88985e+06
