@@ -21,7 +21,7 @@ release11-record: $(R11)/eco.done
 	python3 scripts/layout_digest.py --def $(R11_FINAL)/6_final.def --gds $(R11_FINAL)/6_final.gds \
 		--write $(R11_RECORD) --note "$(RECORD_NOTE)"
 
-.PHONY: release12-listed-checks release12-chains release12-islands release12-spares release12-layout release12-signoff release12-own-checks \
+.PHONY: release12-map-case release12-listed-checks release12-chains release12-islands release12-spares release12-layout release12-signoff release12-own-checks \
 	release12-views release12-handoff release12-map release12-coverage release12-paths compare-paths-cases \
 	spare-island-cases
 
@@ -76,6 +76,17 @@ $(R12_MAP): $(R12)/eco.done flow/spare_map.tcl
 release12-map: $(R12_MAP)
 	$(MAKE) --no-print-directory spare-map-check $(R12_SPARE_CHECKS)
 
+# A spare that is not dont_touch must stop the map
+release12-map-case: $(R12)/eco.done
+	@mkdir -p $(R12)/map-case
+	DB=$(R12_RESULTS)/eco/6_final.odb OUT=$(R12)/map-case/touchable.odb $(PNR_RUN) tests/cases/spare_map/touchable.tcl \
+		> $(R12)/map-case/touchable.log 2>&1 || (tail -20 $(R12)/map-case/touchable.log; exit 1)
+	@if DB=$(R12)/map-case/touchable.odb MAP=$(R12)/map-case/map.csv $(PNR_RUN) flow/spare_map.tcl \
+		> $(R12)/map-case/map.log 2>&1; then echo "FAIL: a spare without dont_touch passed"; exit 1; fi
+	@grep -q "1 spares are not dont_touch, such as spare_i001_inv0" $(R12)/map-case/map.log \
+		|| { echo "FAIL: no message"; tail -5 $(R12)/map-case/map.log; exit 1; }
+	@echo "ok: a spare without dont_touch is rejected"
+
 release12-coverage: $(R12)/eco.done
 	$(MAKE) --no-print-directory spare-coverage $(R12_SPARE_CHECKS)
 
@@ -100,6 +111,7 @@ release12-own-checks: $(R12)/eco.done
 	$(MAKE) --no-print-directory own-checks $(R12_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory release12-chains || status=1; \
 	$(MAKE) --no-print-directory release12-map || status=1; \
+	$(MAKE) --no-print-directory release12-map-case || status=1; \
 	$(MAKE) --no-print-directory release12-listed-checks || status=1; \
 	exit $$status
 

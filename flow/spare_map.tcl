@@ -15,10 +15,14 @@ foreach region [$block getRegions] {
 set def_orient {R0 N MX FS R180 S MY FN R90 W R270 E MXR90 FW MYR90 FE}
 
 set rows {}
+set touchable {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^spare_(i[0-9]+[abc]?)_} $name -> island]} {
     continue
+  }
+  if {![$inst isDoNotTouch]} {
+    lappend touchable $name
   }
   set box [$inst getBBox]
   set band "-"
@@ -35,8 +39,11 @@ foreach inst [$block getInsts] {
 if {![llength $rows]} {
   error "spare map: no spare cells in $::env(DB)"
 }
+if {[llength $touchable]} {
+  error "spare map: [llength $touchable] spares are not dont_touch, such as [lindex $touchable 0]"
+}
 set out [open $::env(MAP) w]
 puts $out "island,instance,cell,x_um,y_um,orient,band"
 puts $out [join [lsort $rows] "\n"]
 close $out
-puts "spare map: [llength $rows] cells written to $::env(MAP)"
+puts "spare map: [llength $rows] cells, all dont_touch, written to $::env(MAP)"
