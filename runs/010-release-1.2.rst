@@ -66,6 +66,7 @@ has 13, and an island here has 13 and five ties. The plan also expected 200 to 2
 islands and 3,000 to 3,500 cells. The count here is higher for three reasons: the
 rows along the pin edges hold an island at every column, every trio position costs
 three islands, and the bands were too full for the trios to be spread as a grid.
+Utilization rises from 54.4% to 57.7%, against the plan's 56.3%.
 
 .. image:: 010-spare-islands.png
    :width: 720
