@@ -12,7 +12,7 @@ R11_FINAL = $(R11_RESULTS)/eco
 # RELEASE 1.1 CHECKSUMS
 R11_RECORD = runs/release-1.1.sha256
 
-.PHONY: release11-check release11-record
+.PHONY: release11-check release11-record release12-check release12-record
 
 release11-check: $(R11)/eco.done
 	python3 scripts/layout_digest.py --def $(R11_FINAL)/6_final.def --gds $(R11_FINAL)/6_final.gds --check $(R11_RECORD)
@@ -20,6 +20,17 @@ release11-check: $(R11)/eco.done
 release11-record: $(R11)/eco.done
 	python3 scripts/layout_digest.py --def $(R11_FINAL)/6_final.def --gds $(R11_FINAL)/6_final.gds \
 		--write $(R11_RECORD) --note "$(RECORD_NOTE)"
+
+# RELEASE 1.2 CHECKSUMS
+R12_RECORD = runs/release-1.2.sha256
+
+release12-check: $(R12)/eco.done
+	python3 scripts/layout_digest.py --def $(R12_RESULTS)/eco/6_final.def --gds $(R12_RESULTS)/eco/6_final.gds \
+		--check $(R12_RECORD)
+
+release12-record: $(R12)/eco.done
+	python3 scripts/layout_digest.py --def $(R12_RESULTS)/eco/6_final.def --gds $(R12_RESULTS)/eco/6_final.gds \
+		--write $(R12_RECORD) --note "$(RECORD_NOTE)"
 
 .PHONY: release12-map-case release12-listed-checks release12-chains release12-islands release12-spares release12-layout release12-signoff release12-own-checks \
 	release12-views release12-handoff release12-map release12-coverage release12-paths compare-paths-cases \
