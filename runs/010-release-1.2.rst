@@ -266,6 +266,20 @@ minutes with the project's checks:
    N/A   rebuilt levels faults record
    SIGNOFF OPEN ranging_modem_spares (not signed off): 29 passed; open: mutants
 
+The release run followed in a clean checkout of commit 0084de3 beside the lock,
+with build/ empty: ``make release10-check release11-check release12-signoff
+release12-handoff``, 28 minutes in all, while a CI run shared the machine. Releases
+1.0 and 1.1 came out equal to their records, and the release 1.2 DEF and GDS equal to
+the working build's. The sign-off command took 18 minutes and gave the same figures:
+
+.. code-block:: text
+
+   PASS  lock design size placement structure antenna crossings equiv grid frozen
+         bench parasitics electrical slack corners routing coverage macros drc power
+         lvs exceptions clocks constrained sdc ir rtl gatesim goals record  (30 checks)
+   OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught [open: tool: ...]
+   SIGNOFF OPEN ranging_modem_spares (not signed off): 30 passed; open: mutants
+
 The mutant draw and its six survivors are those of release 1.1, and every survivor's
 proof was again stopped by the command's 20-second CPU limit with an empty log. The
 eight stand-in proofs pass (``make release11-mutant-proofs``). The project's checks
@@ -283,7 +297,9 @@ Earlier releases
 ``make release10-check`` and ``make release11-check`` compare the routed DEF and
 GDS of releases 1.0 and 1.1 with ``runs/release-1.0.sha256`` and
 ``runs/release-1.1.sha256``. Both passed after the change to
-``flow/tmr_regions.tcl``.
+``flow/tmr_regions.tcl``, in the working build and in a clean checkout of commit
+0084de3. The release 1.2 DEF and GDS came out the same in both, and their digests
+are recorded in ``runs/release-1.2.sha256`` for ``make release12-check``.
 
 Not checked
 -----------
