@@ -100,6 +100,10 @@ What failed on the way
 - Trios whose islands take two reserved runs within 40, 60 or 90 um of the position,
   weighting the registers that few positions reach, left 16, 15 and 10 copy registers
   beyond 100 um, with the worst at 129.9, 133.8 and 180.4 um. They were not kept.
+- Islands for the sixteen copy registers left without one, placed ahead of every
+  trio in a second pass of the kept insertion, took the runs of the trios around
+  them: 27 copy registers ended beyond 100 um, and a third pass found no room for a
+  trio's island. It was not kept either.
 
 Coverage
 --------
