@@ -104,6 +104,12 @@ What failed on the way
   trio in a second pass of the kept insertion, took the runs of the trios around
   them: 27 copy registers ended beyond 100 um, and a third pass found no room for a
   trio's island. It was not kept either.
+- After the release run, an island at a missed register in the room of one of the
+  four nearest islands of its band, which then moves elsewhere in its band only
+  where every register it covered keeps an island within 100 um, reached one more
+  register (copy b in the west zone, 10 left beyond 100 um, worst still 132.6 um).
+  The gain of one register did not justify a new layout and sign-off of the
+  release; the swap is left for the next change to the islands.
 
 Coverage
 --------
