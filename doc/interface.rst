@@ -51,7 +51,7 @@ Ports
      - in
      - 1
      - core
-     - One-cycle pulse from the timing unit; each pulse gives one time tag
+     - Pulse from the timing unit, one or more core cycles long, with at least one low cycle between pulses; each pulse gives one time tag (release 1.3; releases 1.0 to 1.2 take one-cycle pulses and tag every high cycle)
    * - ``link_in_data``
      - in
      - 32
@@ -246,6 +246,15 @@ the first tag carries 1. Tracking valid is high when the channel is tracking the
 burst of the slot named in the header and its lock indicator is set. Without it the
 phases are whatever the stopped channel holds.
 
+Strobe pulses (release 1.3): a pulse of any width makes exactly one tag, in its first
+high cycle, the one in which the strobe is sampled high after it was sampled low at the
+edge before. The phases are latched two cycles after that cycle, so the latency does not
+change with the width, and the epoch count counts pulses. Two pulses with no low cycle
+between them are one pulse. The strobe of the edge before is also kept through a core
+reset, because ``clk_core`` runs during it (see Resets): a pulse that is high in the
+reset's last cycle makes no tag, even if it lasts beyond the reset, and a pulse that
+rises in the first cycle after the reset is tagged with count 1.
+
 Lock lost (release 1.1) is set when this tag's carrier phase cannot safely be
 differenced against the previous tag that the processor received. It is set when
 any of these happened between the latch cycle of the previous tag stored in the
@@ -392,19 +401,56 @@ The configuration registers are triplicated and voted. Their reset value is zero
      - 3:0: ``carrier_shift``; 7:4: ``integrator_shift``; 11:8: ``code_shift``; 15:12: ``lock_threshold``
    * - 0x03
      - ``STATUS``
-     - read
+     - read; a write clears the counters (release 1.3)
      - 7:0: ``slot``; 8: ``running``; 23:16: ``packet_errors``; 31:24: ``dropped_tags``
 
 ``run`` set to one starts the schedule at slot 0 when the sequencer is idle. The
 schedule runs slot 0 to ``last_slot`` and starts again at slot 0. Clearing ``run``
 stops the sequencer at the end of the current slot. A write of ``last_slot`` while
 running takes effect at the next slot boundary. ``STATUS`` counters saturate at 255
-and are cleared by the core reset. A write to ``STATUS`` or to an undefined address
-is accepted and has no effect.
+and are cleared by the core reset and, from release 1.3, by a write to ``STATUS``
+(below). A write to an undefined address is accepted and has no effect, and so is a
+write to ``STATUS`` in releases 1.0 to 1.2.
 
 A search is detected when ``peak_metric * 32768 >= threshold * metric_sum``, that is,
 when the peak is at least ``threshold / 16`` times the mean metric. A threshold of
 zero, the reset value, detects every search.
+
+Clearing the status counters (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``CONFIG_WRITE`` to ``STATUS`` clears ``packet_errors`` and ``dropped_tags`` at the
+core edge at which the parser takes its payload word, as every register write takes
+effect. Its data word is ignored, and ``slot``, ``running`` and the other registers do
+not change. Each event is counted at one core edge, numbered as under Read replies:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Core edge
+   * - Packet error
+     - The edge at which the parser takes the word that makes it. An unknown header that cuts an open packet adds two at that edge
+   * - Tag dropped at the full queue
+     - The third edge after the one that samples its pulse's first high cycle, one edge after the latch
+   * - Clear
+     - ``P``, the edge at which the parser takes the payload word of the ``CONFIG_WRITE`` to ``STATUS``
+   * - ``STATUS`` read
+     - The reply holds the counts after edge ``T``, the edge at which the parser takes the ``CONFIG_READ`` header. Each cycle that the read waits for the reply buffer moves ``T`` on by one
+
+At edge ``P`` each counter takes the events of that same edge alone, counted from zero,
+so no event is lost: a dropped tag at ``P`` leaves ``dropped_tags`` at 1, and packet
+errors at ``P`` would leave ``packet_errors`` at 1 or 2. A packet error cannot fall on
+``P`` at the ports, because the parser takes one word an edge and takes the clear's
+payload word at ``P``. Events after ``P`` count from there, up to 255.
+
+Events counted at the edges from ``T + 1`` to ``P - 1``, between a ``STATUS`` read and
+the clear that follows it, are counted and then cleared, so the processor never sees
+them. The parser takes the next word two edges after a ``CONFIG_READ`` header, so a
+``CONFIG_WRITE`` sent right behind the read has its payload taken at ``T + 3`` at the
+earliest and the window holds at least two edges. With the three words back to back on
+``link_in`` at 50 MHz and 133 MHz it holds four or five edges, and each fabric cycle
+between the words adds two or three.
 
 Tables
 ------
@@ -510,6 +556,20 @@ Requests that meet
      - A queued tag waits; a tag being sent is dropped. The first tag header written after the reset has lock lost set
    * - An epoch strobe in the cycle after a core reset ends, or during it
      - During the reset no tag is made and the count is cleared; the first strobe after it is tagged with count 1
+   * - An epoch strobe pulse that is high in the core reset's last cycle (release 1.3)
+     - No tag, however long the pulse lasts after the reset. The next pulse is tagged with count 1
+   * - An epoch strobe pulse that rises in the first cycle after a core reset (release 1.3)
+     - One tag, with count 1, latched two cycles after that cycle
+   * - An epoch strobe pulse of several cycles, or pulses one low cycle apart (release 1.3)
+     - One tag per pulse, in its first high cycle
+   * - A clear of ``STATUS`` and a dropped tag counted at the same edge (release 1.3)
+     - The tag is counted from zero, so ``dropped_tags`` holds 1 after the clear. A packet error cannot fall on the clear's edge
+   * - A clear of ``STATUS`` with a counter saturated at 255 (release 1.3)
+     - The counter clears as from any other value, and an event at the clear's edge leaves it at 1
+   * - A ``STATUS`` read and a clear of ``STATUS`` (release 1.3)
+     - They are served in arrival order. A read before the clear shows the counts after its own edge, a read after it the events from the clear's edge on. Events between the two edges are not seen
+   * - A clear of ``STATUS`` and a reset (release 1.3)
+     - A write whose payload word the parser has not taken when a reset comes is dropped and clears nothing. A core reset clears the counters itself
    * - A sample during a core reset
      - Ignored
    * - ``CONFIG_WRITE`` to ``CONTROL`` while a slot runs
@@ -520,6 +580,14 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in
 its domain. Both clocks are expected to run during a reset.
+
+The core leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises, so it
+first samples ``epoch_strobe`` out of reset at the third. The strobe sampled at the second
+edge falls in the reset's last cycle, and from release 1.3 it is kept as the strobe of the
+edge before (see Outbound packets). In silicon the synchronizer can take one more
+edge when ``rst_core_n`` rises close to a ``clk_core`` edge, and a simulation without
+timing does not show that. In test mode the core leaves reset as ``rst_core_n`` rises and
+samples the strobe at the next edge.
 
 A core reset alone clears the sequencer, the configuration registers, the valid bits,
 the search and tracking state and the time-tag count. It leaves the frame pipeline

@@ -37,10 +37,10 @@ Units
      - Carrier and code NCOs, early, prompt and late correlators, carrier and code loops
    * - ``u_tagger``
      - ``time_tagger``
-     - Latches the tracking phases on each epoch strobe and queues time tags; keeps the loss-of-lock history (release 1.1)
+     - Latches the tracking phases on each epoch strobe and queues time tags; keeps the loss-of-lock history (release 1.1); one tag per strobe pulse (release 1.3)
    * - ``u_sequencer``
      - ``slot_sequencer``
-     - Slot state machine, table access, packet parser, outbound arbiter, configuration registers
+     - Slot state machine, table access, packet parser, outbound arbiter, configuration registers and status counters, cleared by a write (release 1.3)
    * - ``u_link``
      - ``link_crossing``
      - Two asynchronous FIFOs between the fabric links and the core
@@ -492,6 +492,54 @@ the reset values, and an error in them stays unseen.
 
 No other packet, register, port or latency changes, and the latch stays two cycles
 after the strobe. Header bits 17:16 stay zero.
+
+Strobe pulses (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip's timing unit makes ``epoch_strobe`` from its own counter, and a pulse can last
+more than one core cycle. Releases 1.0 to 1.2 make a tag in every cycle in which the
+strobe is high, so a pulse of three cycles gives three tags with consecutive epoch counts
+and can fill the tag queue. From release 1.3 a pulse makes one tag, in its first high
+cycle.
+
+The tagger keeps the strobe of the cycle before in a register, and its first strobe stage
+takes the strobe only while it is high and the kept one low. The latch therefore stays
+in the second cycle after the first high cycle, for every width, and the epoch count,
+the loss history and the queue see one strobe a pulse. Pulses need one low cycle between
+them, and two pulses that touch are one.
+
+The kept strobe has no reset. ``clk_core`` runs through the core reset, which the reset
+synchronizer needs anyway, so the register samples the strobe during the reset too. A
+pulse that is high in the reset's last cycle makes no tag: its first cycle fell in the
+reset, and a tag made at the reset's end would latch the phases late. A pulse that rises
+in the first cycle after the reset is tagged, with count 1. A reset value of zero would
+instead tag a pulse held across the reset's end. The register's clock is the tagger's own
+ungated ``clk_core``, so idle strobes, strobes after a search and strobes in tracking are
+treated alike. The cycles at the reset's end are given in the interface note (Ranging
+modem interface, section Resets).
+
+Status counters
+---------------
+
+``STATUS.packet_errors`` counts the malformed words that the parser drops and
+``STATUS.dropped_tags`` the tags dropped at the full tag queue. Both are 8-bit counters
+that saturate at 255. The core reset clears them, and so does, from release 1.3, a
+``CONFIG_WRITE`` to ``STATUS``, which releases 1.0 to 1.2 accept with no effect. The
+processor polls them to find link faults and lost tags, and the clear lets it do that
+without a core reset, which would also stop the schedule and lose the tracking state.
+
+The clear takes effect at the edge at which the parser takes the write's payload word,
+like every register write, and its data is ignored. An event counted at that edge is
+counted from zero, so the clear loses no event. Events between the edge of the
+``STATUS`` read that the processor last saw and the clear's edge are counted and then
+cleared unseen. The edges of each event, and that window, are given in the interface
+note (Ranging modem interface, section Clearing the status counters).
+
+The counters are part of the triplicated configuration. Each copy's parser decodes the
+write itself and clears only its own copy's counters, so no clear net is shared between
+copies: a shared one would be a single point whose upset clears all three. A wrong clear
+in one copy, held or transient, is outvoted, and that copy takes the voted value again
+at the next edge.
 
 Triplication
 ------------

@@ -27,6 +27,9 @@ def main():
     parser.add_argument("--model", action="append", default=[], help="SRAM model")
     parser.add_argument("--simulator", required=True, help="command: TOP FILELIST PLUSARGS...")
     parser.add_argument("--plusarg", action="append", default=[])
+    parser.add_argument("--define", action="append", default=[], help="NAME or NAME=VALUE for the bench's preprocessor")
+    parser.add_argument("--no-search-figure", action="store_true",
+                        help="the run makes no measured search, so it prints no search figure")
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=float, default=3600.0)
     arguments = parser.parse_args()
@@ -46,7 +49,11 @@ def main():
     files = [sources[0], models, *sources[1:]]
     filelist.write_text("".join(f"{Path(path).resolve()}\n" for path in files))
     log = work / "simulation.log"
-    command = [*shlex.split(arguments.simulator), bench["top"], str(filelist), *arguments.plusarg]
+    for define in arguments.define:
+        if not re.fullmatch(r"[A-Za-z_]\w*(=\S+)?", define):
+            raise Failure(f"bad define {define!r}")
+    command = [*shlex.split(arguments.simulator), bench["top"], str(filelist), *arguments.plusarg,
+               *(f"+define+{define}" for define in arguments.define)]
     start = time.time()
     try:
         with open(log, "w") as output:
@@ -62,14 +69,17 @@ def main():
     for line in text.splitlines():
         if re.match(r"^(ERROR|FIGURE|BENCH)", line):
             print(line)
-    print(f"simulation of {' '.join(arguments.plusarg)} on {arguments.netlist} took {seconds:.0f} s")
+    print(f"simulation of {' '.join(arguments.plusarg + arguments.define)} on {arguments.netlist} took {seconds:.0f} s")
     if result.returncode != 0:
         raise Failure(f"simulator exited with {result.returncode} (see {log})")
-    if not re.search(r"^FIGURE search_cycles \d+\s*$", text, flags=re.M):
+    if not arguments.no_search_figure and not re.search(r"^FIGURE search_cycles \d+\s*$", text, flags=re.M):
         raise Failure(f"no search figure in {log}")
     if not re.search(r"^BENCH PASS\s*$", text, flags=re.M) or re.search(r"^(BENCH FAIL|ERROR)", text, flags=re.M):
         raise Failure(f"the bench did not pass (see {log})")
-    print("netlist_bench: the netlist meets the bench and its search bound")
+    if arguments.no_search_figure:
+        print("netlist_bench: the netlist passes the bench run")
+    else:
+        print("netlist_bench: the netlist meets the bench and its search bound")
     return 0
 
 
