@@ -11,6 +11,7 @@ ROW = 3.78
 PERIOD = 56.7                            # band period of the triplicated zones
 OFFSETS = {"a": 0.0, "b": 18.9, "c": 37.8}
 BAND_ROWS = 2
+METALS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 # Cell widths of the kit's library, um
 WIDTHS = {
@@ -79,6 +80,8 @@ def main():
     regions = {}
     components = []
     ties = {}
+    uses = {}
+    routes = {}
     for line in lines:
         words = line.split("#")[0].split()
         if not words:
@@ -124,6 +127,21 @@ def main():
                     loads.remove((instance, pin))
             if target != "open":
                 ties[f"spare_{island}_tie_{target}"][2].append((instance, pin))
+        elif kind == "wire" and len(words) >= 4 and len(words) % 2 == 0:
+            # wire NET INSTANCE PIN [INSTANCE PIN ...]: pins taken off their tie nets
+            # onto a net of the design, its driver first
+            pins = list(zip(words[2::2], words[3::2]))
+            for _, _, loads in ties.values():
+                for pin in pins:
+                    if pin in loads:
+                        loads.remove(pin)
+            ties[words[1]] = (pins[0][0], pins[0][1], pins[1:])
+        elif kind == "use" and len(words) == 3:
+            # use NET CLOCK|SIGNAL|...
+            uses[words[1]] = words[2]
+        elif kind == "route" and len(words) == 3 and words[2] in METALS[1:]:
+            # route NET TOP: a wire on each metal from Metal2 up to TOP, with their vias
+            routes[words[1]] = METALS.index(words[2])
         else:
             sys.exit(f"make_layout: unparsed line: {line}")
 
@@ -148,11 +166,29 @@ def main():
         text.append(f"    - {name} {master} + PLACED ( {units(x)} {units(y)} ) {orient(y)} ;")
     text.append("END COMPONENTS")
 
-    nets = [(name, driver, pin, loads) for name, (driver, pin, loads) in ties.items() if driver in placed]
+    nets = [(name, driver, pin, loads) for name, (driver, pin, loads) in ties.items() if escaped(driver) in placed or driver == "PIN"]
+    ports = [(name, pin) for name, driver, pin, _ in nets if driver == "PIN"]
+    if ports:
+        text.append(f"PINS {len(ports)} ;")
+        for name, pin in ports:
+            text.append(f"    - {pin} + NET {escaped(name)} + DIRECTION INPUT + USE {uses.get(name, 'SIGNAL')} ;")
+        text.append("END PINS")
+
+    where = {name: (units(x), units(y)) for name, _, x, y in components}
     text.append(f"NETS {len(nets)} ;")
     for name, driver, pin, loads in nets:
-        pins = " ".join(f"( {instance} {load} )" for instance, load in [(driver, pin)] + loads)
-        text.append(f"    - {name} {pins} + USE SIGNAL ;")
+        pins = " ".join(f"( {escaped(instance)} {load} )" for instance, load in [(driver, pin)] + loads)
+        wiring = ""
+        if name in routes:
+            x, y = where.get(escaped(driver), (0, 0))
+            shapes = []
+            for level in range(1, routes[name] + 1):
+                x_end, y_end = (x + 2000, y) if level % 2 else (x, y + 2000)
+                via = f" Via{level + 1}_YX" if level < routes[name] else ""
+                shapes.append(f"{METALS[level]} ( {x} {y} ) ( {x_end} {y_end} ){via}")
+                x, y = x_end, y_end
+            wiring = "\n      + ROUTED " + "\n      NEW ".join(shapes)
+        text.append(f"    - {escaped(name)} {pins} + USE {uses.get(name, 'SIGNAL')}{wiring} ;")
     text.append("END NETS")
     text.append("END DESIGN")
 

@@ -1,0 +1,35 @@
+# Nets of the routed release 1.2 netlist at which the release 1.3 patch is cut.
+# COPY ROLE NET...; the counters' next-state nets are taken from their flip-flops.
+
+# CONFIGURATION COPY A
+a address_1_low u_sequencer.u_parser_tmr_a/_022_
+a address_0_low u_sequencer.u_parser_tmr_a/_020_
+a config_write_upper_zero u_sequencer.u_parser_tmr_a/_079_ u_sequencer.u_parser_tmr_a/_075_ u_sequencer.u_parser_tmr_a/_052_
+a packet_errors_0 _29123_
+a packet_errors_1 _29122_
+a tag_dropped net8418
+
+# CONFIGURATION COPY B
+b address_1_low u_sequencer.u_parser_tmr_b/_064_
+b address_0_low u_sequencer.u_parser_tmr_b/_061_
+b config_write_upper_zero u_sequencer.u_parser_tmr_b/_059_
+b packet_errors_0 _20074_
+b packet_errors_1 _20073_
+b tag_dropped net8418
+
+# CONFIGURATION COPY C
+c address_1_low u_sequencer.u_parser_tmr_c/_062_
+c address_0_low u_sequencer.u_parser_tmr_c/_059_
+c config_write_upper_zero u_sequencer.u_parser_tmr_c/_057_
+c packet_errors_0 _25677_
+c packet_errors_1 _25676_
+c tag_dropped net8418
+
+# TIME TAGGER
+tagger first_stage u_tagger.strobe_1$_DFF_PN0_
+tagger clock clk_core
+
+# SPARES TO PASS OVER
+# Their output pins lie under Metal2 of nets that also have Metal5 wiring, so the
+# router cannot reach them without changing a held mask.
+spares avoid spare_i200b_mux0 spare_i211c_nor0
