@@ -1,0 +1,377 @@
+source $::env(FLOW_DIR)/metal_wires.tcl
+
+proc step_time {name} {
+  set now [clock milliseconds]
+  puts [format "metal_route time: %-22s %7.1f s" $name [expr {($now - $::last_step) / 1000.0}]]
+  set ::last_step $now
+}
+set last_step [clock milliseconds]
+
+# PATCHED LAYOUT
+# Read from DEF: the routers stop on the database that the flow writes.
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(METAL_DEF)
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+
+# Nets of the patch, each with its mode: "route" has lost its wiring and is
+# routed whole, "branch" keeps its wiring and gains the wire to its new pins,
+# and "free" is a neighbour that the router may move to reach a pin.
+proc net_shapes {net} {
+  set shapes {}
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin [$net getWire]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      set name [expr {$via eq "NULL" ? [[$shape getVia] getName] : [$via getName]}]
+    } else {
+      set name [[$shape getTechLayer] getName]
+    }
+    lappend shapes [list $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+  return [lsort -unique $shapes]
+}
+
+# Shapes of a wire as special wiring of a net
+proc held_via_origin {shape via} {
+  set box [$via getBBox]
+  return [list [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}]]
+}
+
+proc wire_to_special {wire net} {
+  set special [odb::dbSWire_create $net ROUTED]
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  set count 0
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      odb::dbSBox_create $special $via {*}[held_via_origin $shape $via] NONE
+    } else {
+      odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+    }
+    incr count
+  }
+  return $count
+}
+
+# Wiring that a net keeps, and its new pins
+set keep {}
+proc metal_keep {name kept new_pins} {
+  dict set ::keep $name [list $kept $new_pins]
+}
+source $::env(METAL_KEEP)
+
+# The rectangle of a wire on Metal2 to Metal4 nearest to a point
+proc nearest_rect {wire x y} {
+  set best {}
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ni {Metal2 Metal3 Metal4}} {
+      continue
+    }
+    set dx [expr {max([$shape xMin] - $x, 0, $x - [$shape xMax])}]
+    set dy [expr {max([$shape yMin] - $y, 0, $y - [$shape yMax])}]
+    set distance [expr {$dx + $dy}]
+    if {![llength $best] || $distance < [lindex $best 0]} {
+      set best [list $distance [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+set channel [open $::env(METAL_NETS)]
+set modes {}
+set anchors 0
+set old_pins {}
+foreach line [split [read $channel] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  set mode [lindex [split $line " "] 0]
+  set name [string range $line [expr {[string length $mode] + 1}] end]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "metal_route: no net $name"
+  }
+  if {$mode ni {route branch free}} {
+    error "metal_route: unknown mode $mode of $name"
+  }
+  dict set modes $name $mode
+  if {$mode eq "route"} {
+    if {[$net getWire] ne "NULL"} {
+      error "metal_route: $name still has wiring"
+    }
+    continue
+  }
+  if {[$net getWire] eq "NULL"} {
+    error "metal_route: $name has no wiring to keep"
+  }
+
+  # A kept net's wiring becomes special wiring of its own, which the router
+  # leaves in place. Its old pins leave the net in this session, and a pin of
+  # the block on its nearest wire stands in for them, so that only the wire
+  # to the new pins is routed.
+  if {$mode eq "branch"} {
+    lassign [dict get $keep $name] kept new_pins
+    set part [odb::dbNet_create $block metal_kept_part]
+    metal_wire metal_kept_part $kept
+    wire_to_special [$part getWire] $net
+    set x 0
+    set y 0
+    foreach iterm [$net getITerms] {
+      set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if {$pin in $new_pins} {
+        lassign [$iterm getAvgXY] - pin_x pin_y
+        set x [expr {$x + $pin_x / double([llength $new_pins])}]
+        set y [expr {$y + $pin_y / double([llength $new_pins])}]
+      } else {
+        dict set old_pins iterm:$pin 1
+        $iterm disconnect
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      dict set old_pins bterm:[$bterm getName] 1
+      $bterm disconnect
+    }
+    lassign [nearest_rect [$part getWire] [expr {round($x)}] [expr {round($y)}]] layer x1 y1 x2 y2
+    odb::dbNet_destroy $part
+    odb::dbWire_destroy [$net getWire]
+    set anchor [odb::dbBTerm_create $net metal_anchor_[incr anchors]]
+    $anchor setIoType INPUT
+    set pin [odb::dbBPin_create $anchor]
+    odb::dbBox_create $pin $layer $x1 $y1 $x2 $y2
+    $pin setPlacementStatus FIRM
+    puts "metal_route: kept net $name joins its new pins at [$layer getName] ($x1 $y1) ($x2 $y2)"
+  }
+  dict set before $name [expr {[$net getWire] eq "NULL" ? {} : [net_shapes $net]}]
+}
+close $channel
+step_time "read"
+
+# HELD NETS
+# Each other net becomes special, with its shapes as special wires, so that the
+# router can neither move nor reroute it.
+set held 0
+set held_shapes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $modes [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    incr held_shapes [wire_to_special $wire $net]
+    odb::dbWire_destroy $wire
+    incr held
+  }
+  $net setSpecial
+}
+set counts {}
+foreach mode [dict values $modes] {
+  dict incr counts $mode
+}
+puts "metal_route: $held nets held with $held_shapes shapes; nets of the patch: $counts"
+
+# Fingerprint of every special shape, read again after routing
+proc special_shapes {} {
+  set count 0
+  set sum 0
+  set kinds {}
+  foreach net [[ord::get_db_block] getNets] {
+    foreach special [$net getSWires] {
+      foreach box [$special getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          set kind [expr {$via eq "NULL" ? [[$box getBlockVia] getName] : [$via getName]}]
+        } else {
+          set kind [[$box getTechLayer] getName]
+        }
+        if {![dict exists $kinds $kind]} {
+          dict set kinds $kind [dict size $kinds]
+        }
+        incr count
+        set sum [expr {($sum * 31 + [$box xMin] * 7 + [$box yMin] * 11 + [$box xMax] * 13 + [$box yMax] * 17
+                        + [dict get $kinds $kind]) % 2305843009213693951}]
+      }
+    }
+  }
+  return [list $count $sum]
+}
+
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend states [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]
+  }
+  return $states
+}
+
+set shapes_before [special_shapes]
+set cells_before [cell_states]
+step_time "hold"
+
+# ROUTING
+# The design's layer adjustments, with Metal4 as the top layer. Pins on Metal1
+# are reached from Metal2.
+set ::env(MAX_ROUTING_LAYER) $::env(METAL_TOP_LAYER)
+source $::env(FASTROUTE_TCL)
+set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -critical_nets_percentage 0 -congestion_report_file $reports/metal_congestion.rpt
+step_time "global route"
+
+# Antenna cures by bridges alone, since no cell may be added
+set route_args [list -no_timing -bridge_antennas -verbose 1]
+detailed_route -output_drc $::env(METAL_DRC) {*}$route_args
+step_time "detailed route"
+
+# A net that still breaks an antenna rule is routed again, on Metal3 and Metal4
+# where it can, so that the gate joins the driver at a higher layer. A kept
+# net's new pins see no driver in this session, so the main session checks it.
+set antennas [check_antennas]
+set failing {}
+if {$antennas} {
+  dict for {name mode} $modes {
+    if {$mode in {route free} && [check_antennas -net $name]} {
+      lappend failing $name
+    }
+  }
+}
+if {[llength $failing]} {
+  puts "metal_route: antenna violations on [join $failing {, }], routed again on Metal3 and Metal4"
+  global_route -start_incremental
+  foreach name $failing {
+    set net [$block findNet $name]
+    set_net_routing -layers Metal3-$::env(MAX_ROUTING_LAYER) $net
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(METAL_DRC) {*}$route_args
+  set antennas [check_antennas]
+  set failing [lmap name $failing {expr {[check_antennas -net $name] ? $name : [continue]}}]
+  step_time "antenna reroute"
+}
+check_antennas -report_file $reports/metal_route_antennas.log
+puts "metal_route: $antennas antenna violations, [llength $failing] on nets that are routed here"
+
+# CHECKS
+# A kept net's old wiring meets its old pins, which left it in this session:
+# violations between these alone are set apart, and the check of the patched
+# layout in the main session judges that wiring.
+set channel [open $::env(METAL_DRC)]
+set text [read $channel]
+close $channel
+set entries [regexp -all -inline -line {^violation type:.*\n.*\n.*$} $text]
+if {[llength $entries] != [regexp -all -line {^violation type:} $text]} {
+  error "metal_route: unparsed entries in $::env(METAL_DRC)"
+}
+set violations 0
+set apart 0
+set real [open $::env(METAL_DRC) w]
+set kept_report [open $::env(METAL_DRC).kept w]
+foreach entry $entries {
+  set sources [lindex [regexp -inline -line {srcs: (.*)$} $entry] 1]
+  set own 1
+  foreach source $sources {
+    if {!([string match net:* $source] && [dict exists $modes [string range $source 4 end]]
+          && [dict get $modes [string range $source 4 end]] eq "branch") && ![dict exists $old_pins $source]} {
+      set own 0
+    }
+  }
+  if {$own} {
+    puts $kept_report $entry
+    incr apart
+  } else {
+    puts $real $entry
+    incr violations
+  }
+}
+close $real
+close $kept_report
+puts "metal_route: $violations routing violations, $apart more between kept wiring and its old pins"
+if {$violations} {
+  error "metal_route: routing violations, see $::env(METAL_DRC)"
+}
+if {[special_shapes] ne $shapes_before} {
+  error "metal_route: the router changed held wiring"
+}
+if {[cell_states] ne $cells_before} {
+  error "metal_route: the router changed cells"
+}
+puts "metal_route: held wiring and cells unchanged ([lindex $shapes_before 0] special shapes)"
+
+# No wire of the patch reaches Metal5: a kept net's own wiring there is
+# special, and checked with the held nets above.
+proc held_shapes {shapes} {
+  set held {}
+  foreach shape $shapes {
+    if {[metal_held_name [lindex $shape 0]]} {
+      lappend held $shape
+    }
+  }
+  return $held
+}
+
+set written {}
+set moved {}
+set length 0
+set faults {}
+dict for {name mode} $modes {
+  set net [$block findNet $name]
+  set old [expr {$mode eq "route" ? {} : [dict get $before $name]}]
+  if {[$net getWire] eq "NULL"} {
+    if {$mode in {route branch} || [llength $old]} {
+      lappend faults "$name has no wiring"
+    }
+    continue
+  }
+  set shapes [net_shapes $net]
+  if {[llength [held_shapes $shapes]]} {
+    lappend faults "$name has new wiring on Metal5 or above"
+  }
+  if {$mode eq "free"} {
+    if {$shapes eq $old} {
+      continue
+    }
+    lappend moved $name
+  }
+  lappend written $name
+  set length [expr {$length + [[$net getWire] getLength]}]
+}
+if {[llength $faults]} {
+  foreach fault $faults {
+    puts "ERROR metal_route: $fault"
+  }
+  error "metal_route: [llength $faults] nets of the patch are wrong"
+}
+puts [format "metal_route: %d nets written (%d moved neighbours: %s), %.1f um of wire" [llength $written] \
+  [llength $moved] [join $moved {, }] [expr {$length / double([$block getDbUnitsPerMicron])}]]
+
+# WIRING OF THE ROUTED NETS
+# Without the stand-in pins, which the main session lacks
+set channel [open $::env(METAL_WIRES) w]
+foreach name $written {
+  set steps {}
+  foreach step [metal_wire_steps [$block findNet $name]] {
+    if {[lindex $step 0] ne "bterm" || ![string match metal_anchor_* [lindex $step 1]]} {
+      lappend steps $step
+    }
+  }
+  puts $channel [list metal_routed_wire $name $steps]
+}
+close $channel
+set channel [open $::env(METAL_MOVED) w]
+puts $channel [join $moved \n]
+close $channel
+step_time "write"

@@ -1,0 +1,330 @@
+# RELEASE 1.3 PATCH NETLIST
+# Worked out from the routed release 1.2 DEF and its spare map: the patch's gates
+# in the islands' cell types, each on a free spare, and the release 1.2 pins that
+# they rewire. The data file is written again only when its content changes.
+R13_PATCH_DIR = $(R13)/patch
+R13_CUTS = eco/release-1.3/cut_nets.txt
+R12_DEF = $(R12_RESULTS)/eco/6_final.def
+
+.PHONY: release13-patch release13-patch-equiv
+
+$(R13_PATCH_DIR)/patch.stamp: $(R12)/eco.done $(R12_MAP) $(R13_CUTS) scripts/metal_patch.py
+	@mkdir -p $(R13_PATCH_DIR)
+	python3 scripts/metal_patch.py --def $(R12_DEF) --spares $(R12_MAP) --cuts $(R13_CUTS) \
+		--tcl $(R13_PATCH_DIR)/patch.tcl.new --netlist $(R13_PATCH_DIR)/patch_netlist.v --table $(R13_PATCH_DIR)/spares.csv \
+		--report $(R13_PATCH_DIR)/patch.txt --touched $(R13_PATCH_DIR)/touched.txt
+	cmp -s $(R13_PATCH_DIR)/patch.tcl.new $(R13_PATCH_DIR)/patch.tcl && rm $(R13_PATCH_DIR)/patch.tcl.new \
+		|| mv $(R13_PATCH_DIR)/patch.tcl.new $(R13_PATCH_DIR)/patch.tcl
+	touch $@
+
+$(R13_PATCH_DIR)/patch.tcl: $(R13_PATCH_DIR)/patch.stamp ;
+
+release13-patch: $(R13_PATCH_DIR)/patch.stamp
+
+# The patch's connections on the release 1.2 database, unrouted, against a
+# synthesis of the patched RTL
+$(R13_PATCH_DIR)/patched.odb: $(R13_PATCH_DIR)/patch.tcl flow/metal_edits.tcl flow/metal_patch_db.tcl
+	DB=$(R12_RESULTS)/eco/6_final.odb PATCH_DATA=$(R13_PATCH_DIR)/patch.tcl OUT=$@ FLOW_DIR=$(abspath flow) \
+		$(PNR_RUN) flow/metal_patch_db.tcl > $(R13_PATCH_DIR)/patched.log 2>&1 || (tail -20 $(R13_PATCH_DIR)/patched.log; exit 1)
+
+release13-patch-equiv: $(R13_PATCH_DIR)/patched.odb $(R13_NETLIST)
+	$(call equiv_job,$(R13_PATCH_DIR)/patched.odb,$(R13)/patch-equiv,$(R13_RTL),$(R13_SYNTH)/stages)
+
+# MASK CHANGE LIST
+# Every GDS layer of release 1.3 against release 1.2, written among the views
+# and read back against both layouts. Only the lower metals and their vias may
+# change.
+R13_MASKS = $(R13)/views/mask_changes.csv
+LAYER_NAMES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+METAL_LAYERS = Metal1.drawing Metal2.drawing Metal3.drawing Metal4.drawing Via1.drawing Via2.drawing Via3.drawing
+MASK_CHANGES = $(KLAYOUT_PYTHON) scripts/mask_changes.py --layer-names $(LAYER_NAMES)
+
+.PHONY: release13-masks mask-change-cases
+
+$(R13_MASKS): $(R13)/layout.done scripts/mask_changes.py
+	@mkdir -p $(dir $@)
+	$(MASK_CHANGES) --before $(R12_RESULTS)/eco/6_final.gds --after $(R13_RESULTS)/metal/6_final.gds --write $@.new \
+		&& mv $@.new $@
+
+release13-masks: $(R13_MASKS)
+	$(MASK_CHANGES) --before $(R12_RESULTS)/eco/6_final.gds --after $(R13_RESULTS)/metal/6_final.gds --check $< \
+		--may-change $(METAL_LAYERS) | tee $(R13)/reports/mask_changes.txt
+
+# A Metal2 wire and via added pass; a Metal5 shape added, a cell added, a count
+# changed in the list and a layer left out of it must each fail.
+MASK_CASES = $(R13)/mask-cases
+MASK_CASE_LAYOUT = $(KLAYOUT_PYTHON) tests/cases/mask_changes/make_case.py
+
+define expect_mask_failure
+	@if $(MASK_CHANGES) $(2) > $(MASK_CASES)/$(1).log 2>&1; then echo "FAIL: $(1) passed"; exit 1; fi
+	@grep -q "$(3)" $(MASK_CASES)/$(1).log || { echo "FAIL: $(1) failed without its message"; tail -3 $(MASK_CASES)/$(1).log; exit 1; }
+	@echo "ok: $(1) rejected: $$(grep -h "$(3)" $(MASK_CASES)/$(1).log | head -1)"
+endef
+
+mask-change-cases:
+	@rm -rf $(MASK_CASES) && mkdir -p $(MASK_CASES)
+	@for change in none metal2 metal5 moved; do $(MASK_CASE_LAYOUT) --change $$change --out $(MASK_CASES)/$$change.gds || exit 1; done
+	$(MASK_CHANGES) --before $(MASK_CASES)/none.gds --after $(MASK_CASES)/metal2.gds --write $(MASK_CASES)/metal2.csv > /dev/null
+	$(MASK_CHANGES) --before $(MASK_CASES)/none.gds --after $(MASK_CASES)/metal2.gds --check $(MASK_CASES)/metal2.csv \
+		--may-change $(METAL_LAYERS) > $(MASK_CASES)/metal2.log
+	@echo "ok: $$(tail -1 $(MASK_CASES)/metal2.log)"
+	$(call expect_mask_failure,metal5_added,--before $(MASK_CASES)/none.gds --after $(MASK_CASES)/metal5.gds \
+		--write $(MASK_CASES)/metal5.csv --may-change $(METAL_LAYERS),layers outside .* changed: Metal5.drawing)
+	$(call expect_mask_failure,cell_added,--before $(MASK_CASES)/none.gds --after $(MASK_CASES)/moved.gds \
+		--write $(MASK_CASES)/moved.csv --may-change Metal2.drawing Via1.drawing,layers outside .* changed: Metal1.drawing)
+	sed 's/^Metal2.drawing,10\/0,2,4,changed/Metal2.drawing,10\/0,2,3,changed/' $(MASK_CASES)/metal2.csv > $(MASK_CASES)/miscounted.csv
+	$(call expect_mask_failure,list_miscounted,--before $(MASK_CASES)/none.gds --after $(MASK_CASES)/metal2.gds \
+		--check $(MASK_CASES)/miscounted.csv,layer 10/0 reads)
+	grep -v '^Via1' $(MASK_CASES)/metal2.csv > $(MASK_CASES)/short.csv
+	$(call expect_mask_failure,list_short,--before $(MASK_CASES)/none.gds --after $(MASK_CASES)/metal2.gds \
+		--check $(MASK_CASES)/short.csv,layer 19/0 is missing)
+
+# MARKED SPARE MAP
+# A used NAND2 drives a register's D from its Q: the map that marks it used
+# passes; one that gives it as free, or a free NAND2 as used, must fail.
+MARKED_CASES = $(R13)/marked-map-cases
+MARKED_LAYOUT = python3 tests/cases/spare_coverage/make_layout.py tests/cases/spare_map/layout.txt \
+	--with 'cell u_ctrl.flag_q sg13g2_sdfrbpq_1 100.32 60.48' \
+	--with 'wire flag_d spare_i001_nand0 Y u_ctrl.flag_q D' --with 'wire flag_q u_ctrl.flag_q Q spare_i001_nand0 A'
+MARK_MAP = awk -F, -v OFS=, -v USED=$(1) 'NR == 1 {print $$0, "status", "serves"; next} \
+	$$2 ~ /_(lo|hi)[0-9]$$/ {print $$0, "tie", ""; next} $$2 == USED {print $$0, "used", "flag_d"; next} {print $$0, "free", ""}'
+
+define expect_marked_failure
+	@if python3 scripts/spare_map.py $(SPARE_CELL_LEF) --def $(MARKED_CASES)/used.def --map $(MARKED_CASES)/$(1).csv \
+		> $(MARKED_CASES)/$(1).log 2>&1; then echo "FAIL: $(1) passed"; exit 1; fi
+	@grep -q "$(2)" $(MARKED_CASES)/$(1).log || { echo "FAIL: $(1) failed without its message"; tail -3 $(MARKED_CASES)/$(1).log; exit 1; }
+	@echo "ok: $(1) rejected: $$(grep -h "$(2)" $(MARKED_CASES)/$(1).log | head -1)"
+endef
+
+marked-map-cases:
+	@rm -rf $(MARKED_CASES) && mkdir -p $(MARKED_CASES)
+	$(MARKED_LAYOUT) -o $(MARKED_CASES)/used.def
+	$(call MARK_MAP,spare_i001_nand0) tests/cases/spare_map/good.csv > $(MARKED_CASES)/good.csv
+	$(call MARK_MAP,none) tests/cases/spare_map/good.csv > $(MARKED_CASES)/unmarked.csv
+	$(call MARK_MAP,spare_i001_nand1) tests/cases/spare_map/good.csv > $(MARKED_CASES)/wrong.csv
+	python3 scripts/spare_map.py $(SPARE_CELL_LEF) --def $(MARKED_CASES)/used.def --map $(MARKED_CASES)/good.csv \
+		> $(MARKED_CASES)/good.log
+	@echo "ok: marked map passes: $$(grep '^used spares' $(MARKED_CASES)/good.log)"
+	$(call expect_marked_failure,unmarked,spare_i001_nand0 Y drives flag_d)
+	$(call expect_marked_failure,wrong,spare_i001_nand1 is used for flag_d in the map)
+
+# RELEASE 1.3 CHECKSUMS
+R13_FINAL = $(R13_RESULTS)/metal
+R13_RECORD = runs/release-1.3.sha256
+
+.PHONY: release13-check release13-record release13-map release13-chains release13-own-checks release13-listed-checks \
+	release13-signoff release13-equiv release13-views release13-handoff release13-paths release13-metal-paths
+
+release13-check: $(R13)/layout.done
+	python3 scripts/layout_digest.py --def $(R13_FINAL)/6_final.def --gds $(R13_FINAL)/6_final.gds --check $(R13_RECORD)
+
+release13-record: $(R13)/layout.done
+	python3 scripts/layout_digest.py --def $(R13_FINAL)/6_final.def --gds $(R13_FINAL)/6_final.gds \
+		--write $(R13_RECORD) --note "$(RECORD_NOTE)"
+
+# SPARE-CELL MAP
+# Each spare marked free, used (with the net it drives) or tie, written from the
+# final database and read back against the DEF
+R13_MAP = $(R13)/views/spare_map.csv
+R13_SPARE_CHECKS = SPARE_DEF=$(R13_FINAL)/6_final.def SPARE_MAP=$(R13_MAP) SPARE_REPORTS=$(R13)/reports
+
+$(R13_MAP): $(R13)/layout.done flow/spare_map.tcl
+	@mkdir -p $(dir $@)
+	DB=$(R13_FINAL)/6_final.odb MAP=$@ MARK_USED=1 $(PNR_RUN) flow/spare_map.tcl > $(R13)/spare_map.log 2>&1 \
+		|| (tail -20 $(R13)/spare_map.log; exit 1)
+
+release13-map: $(R13_MAP)
+	$(MAKE) --no-print-directory spare-map-check $(R13_SPARE_CHECKS)
+
+# OWN CHECKS
+# The checks of release 1.2 on the release 1.3 layout. The used spare flip-flop
+# is clocked, so the chain check takes it; the unused ones are left out.
+R13_CHECKS = FINAL_RESULTS=$(R13_FINAL) REPORTS=$(R13)/reports CHECKS_BUILD=$(R13)/checks \
+	SPACING_NETLIST=$(R13_NETLIST) CHECK_DESIGN=$(R13_DESIGN) SIGNOFF_OUT=$(R13)/signoff SCAN_SPARES='spare_*'
+
+release13-own-checks: $(R13)/layout.done
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks $(R13_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory release13-chains || status=1; \
+	$(MAKE) --no-print-directory release13-map || status=1; \
+	$(MAKE) --no-print-directory release13-masks || status=1; \
+	$(MAKE) --no-print-directory release13-listed-checks || status=1; \
+	exit $$status
+
+release13-listed-checks:
+	$(call listed_check,spare_coverage,spare-coverage $(R13_SPARE_CHECKS))
+
+# One chain is one flip-flop longer than in release 1.2, the others as long
+release13-chains:
+	@test -s $(R12)/reports/scan_shift.txt || $(MAKE) --no-print-directory scan-shift $(R12_CHECKS)
+	@grep '^chain [0-9]*: [0-9]* flip-flops' $(R12)/reports/scan_shift.txt | cut -d, -f1 > $(R13)/chains-1.2.txt
+	@grep '^chain [0-9]*: [0-9]* flip-flops' $(R13)/reports/scan_shift.txt | cut -d, -f1 > $(R13)/chains-1.3.txt
+	@test $$(wc -l < $(R13)/chains-1.3.txt) -eq 8 || { echo "FAIL: release 1.3 has not eight chains"; exit 1; }
+	@paste -d' ' $(R13)/chains-1.2.txt $(R13)/chains-1.3.txt | awk '{ if ($$6 == $$3 + 1) longer++; else if ($$6 != $$3) other++ } \
+		END { if (longer != 1 || other) { print "FAIL: chains of release 1.3 against 1.2: " longer + 0 " one longer, " other + 0 " otherwise changed"; exit 1 } }'
+	@echo "ok: $$(diff $(R13)/chains-1.2.txt $(R13)/chains-1.3.txt | grep '^>' | sed 's/^> //'), one longer than in release 1.2"
+
+release13-signoff: $(R13)/layout.done $(R13_NETLIST)
+	signoff run $(R13_CONFIG) $(SIGNOFF_ARGS) --out $(R13)/signoff; status=$$?; \
+		$(MAKE) --no-print-directory release13-own-checks || status=1; \
+		exit $$status
+
+# EQUIVALENCE
+# The routed netlist of release 1.3 against the patched RTL
+release13-equiv: $(R13)/layout.done $(R13_NETLIST)
+	$(call equiv_job,$(R13_FINAL)/6_final.odb,$(R13)/equiv,$(R13_RTL),$(R13_SYNTH)/stages)
+
+# HAND-OFF VIEWS
+# The views and read-back checks of release 1.2 on the release 1.3 layout, with
+# the marked spare map and the mask change list
+R13_RUN_NAME = release-1.3-$(shell date -u -r $(R13_FINAL)/6_final.odb +%Y-%m-%dT%H:%MZ 2>/dev/null || echo undated)
+R13_HANDOFF = -o $(FLOW_BUILD)/eco.done FINAL_RESULTS=$(R13_FINAL) HANDOFF_RESULTS=$(R13_FINAL) \
+	VIEWS_DIR=$(R13)/views VIEWS_WORK=$(R13)/views-abstract HANDOFF_VIEWS=$(R13)/views \
+	HANDOFF_WORK=$(R13)/handoff-work HANDOFF_DIR=$(R13)/handoff RUN_NAME=$(R13_RUN_NAME) \
+	VIEWS_RTL="$(R13_RTL)" VIEWS_STAGES=$(R13_SYNTH)/stages HANDOFF_DESIGN=$(R13_DESIGN) \
+	HANDOFF_PACKAGE=$(R13_SRC)/rtl/ranging_modem_pkg.sv HANDOFF_MODEL_SOURCE=$(R13_SRC)/model \
+	SCAN_SPARES='spare_*'
+
+release13-views: $(R13)/layout.done
+	$(MAKE) --no-print-directory views $(R13_HANDOFF)
+
+release13-handoff: $(R13)/layout.done $(R13_NETLIST)
+	$(MAKE) --no-print-directory release13-map
+	$(MAKE) --no-print-directory release13-masks
+	$(MAKE) --no-print-directory handoff $(R13_HANDOFF)
+	@for file in spare_map.csv mask_changes.csv scan_chains.txt; do test -s $(R13)/handoff/$$file \
+		|| { echo "FAIL: the hand-off has no $$file"; exit 1; }; done
+
+# WORST PATHS AGAINST RELEASE 1.2
+# The worst slack of each mode and check from the two releases' sign-off runs,
+# then the patch's paths and those of the new leaf's sibling leaves, one corner
+# a session
+release13-paths:
+	@mkdir -p $(R13)/reports
+	python3 scripts/compare_paths.py --before $(R12)/signoff/timing --after $(R13)/signoff/timing | tee $(R13)/reports/paths.txt
+
+R13_PARENT_NET = $(shell awk '$$2 == "branch" {print $$1}' $(R13_PATCH_DIR)/touched.txt)
+R13_USED = $(shell awk -F, '$$8 == "used" {print $$2}' $(R13_MAP) 2>/dev/null)
+
+release13-metal-paths: $(R13_MAP)
+	@for corner in slow fast; do \
+		spef=$$(ls $(R12)/signoff/parasitics/$${corner}_*.spef) && \
+		CORNER=$$corner DB=$(R12_RESULTS)/eco/6_final.odb SPEF=$$spef PARENT_NET=$(R13_PARENT_NET) PATCH_CELLS="" \
+			REPORT=$(R13)/reports/metal_paths_1.2_$$corner.txt $(PNR_VIEWS_RUN) flow/report_metal_paths.tcl \
+			> $(R13)/reports/metal_paths_1.2_$$corner.log 2>&1 || { tail -5 $(R13)/reports/metal_paths_1.2_$$corner.log; exit 1; }; \
+		spef=$$(ls $(R13)/signoff/parasitics/$${corner}_*.spef) && \
+		CORNER=$$corner DB=$(R13_FINAL)/6_final.odb SPEF=$$spef PARENT_NET=$(R13_PARENT_NET) PATCH_CELLS="$(R13_USED)" \
+			REPORT=$(R13)/reports/metal_paths_1.3_$$corner.txt $(PNR_VIEWS_RUN) flow/report_metal_paths.tcl \
+			> $(R13)/reports/metal_paths_1.3_$$corner.log 2>&1 || { tail -5 $(R13)/reports/metal_paths_1.3_$$corner.log; exit 1; }; \
+		echo "== release 1.2, $$corner"; cat $(R13)/reports/metal_paths_1.2_$$corner.txt; \
+		echo "== release 1.3, $$corner"; cat $(R13)/reports/metal_paths_1.3_$$corner.txt; \
+	done
+
+# PATCH NETLIST ON A SMALL CASE
+# Three copies' counters with their cut nets in a triplicated zone of six
+# islands per copy, and the time tagger on a short clock tree beside two plain
+# islands. The good case must give the listed report lines, spares on a tie
+# net with Metal5 must be passed over, and every bad case must fail with its
+# own message.
+PATCH_CASES = build/metal-patch-cases
+PATCH_CASE_DIR = tests/cases/metal_patch
+PATCH_CASE_LAYOUT = python3 $(PATCH_CASE_DIR)/make_case.py
+PATCH_CASE_RUN = python3 scripts/metal_patch.py --def $(PATCH_CASES)/$(1).def --spares $(PATCH_CASES)/$(1).csv --cuts $(2) \
+	--tcl $(PATCH_CASES)/$(1).tcl --netlist $(PATCH_CASES)/$(1).v --table $(PATCH_CASES)/$(1)_spares.csv \
+	--report $(PATCH_CASES)/$(1).txt --touched $(PATCH_CASES)/$(1)_touched.txt > $(PATCH_CASES)/$(1).log 2>&1
+PATCH_TIE_LOADS = $(foreach k,0 1 2 3 4,--with 'cell tie_load_$(k) sg13g2_inv_1 1$(k)0.00 7.56') \
+	--with 'wire spare_i005a_tie_hi0 spare_i005a_hi0 L_HI spare_i005a_dff0 RESET_B spare_i005a_dff1 RESET_B \
+	$(foreach k,0 1 2 3 4,tie_load_$(k) A)'
+
+define expect_patch_failure
+	@$(PATCH_CASE_LAYOUT) --def $(PATCH_CASES)/$(1).def --spares $(PATCH_CASES)/$(1).csv $(2)
+	@if $(call PATCH_CASE_RUN,$(1),$(3)); then echo "FAIL: $(1) passed"; exit 1; fi
+	@grep -qF "$(strip $(4))" $(PATCH_CASES)/$(1).log || { echo "FAIL: $(1) failed without its message"; tail -3 $(PATCH_CASES)/$(1).log; exit 1; }
+	@echo "ok: $(1) rejected: $$(grep -hF "$(strip $(4))" $(PATCH_CASES)/$(1).log | head -1)"
+endef
+
+.PHONY: metal-patch-cases
+
+metal-patch-cases:
+	@rm -rf $(PATCH_CASES) && mkdir -p $(PATCH_CASES)
+
+	@# good case
+	$(PATCH_CASE_LAYOUT) --def $(PATCH_CASES)/good.def --spares $(PATCH_CASES)/good.csv
+	$(call PATCH_CASE_RUN,good,$(PATCH_CASE_DIR)/cuts.txt)
+	@while IFS= read -r line; do grep -qxF -- "$$line" $(PATCH_CASES)/good.txt \
+		|| { echo "FAIL: good case, no line: $$line"; exit 1; }; done < $(PATCH_CASE_DIR)/good_report.txt
+	@echo "ok: good case gives the $$(grep -c '' $(PATCH_CASE_DIR)/good_report.txt) listed report lines"
+
+	@# Metal5 on the tie net of the near plain island's flip-flops
+	$(PATCH_CASE_LAYOUT) --def $(PATCH_CASES)/held_tie.def --spares $(PATCH_CASES)/held_tie.csv \
+		--with 'route spare_i007_tie_lo0 Metal5'
+	$(call PATCH_CASE_RUN,held_tie,$(PATCH_CASE_DIR)/cuts.txt)
+	@grep -q "^tagger island i008:" $(PATCH_CASES)/held_tie.txt || { echo "FAIL: held tie net not passed over"; exit 1; }
+	@echo "ok: held tie net passed over: $$(grep '^tagger island' $(PATCH_CASES)/held_tie.txt)"
+
+	@# Metal5 on the tie-high of the island that takes copy a's address decode
+	$(PATCH_CASE_LAYOUT) --def $(PATCH_CASES)/held_high.def --spares $(PATCH_CASES)/held_high.csv \
+		--with 'route spare_i005a_tie_hi0 Metal5'
+	$(call PATCH_CASE_RUN,held_high,$(PATCH_CASE_DIR)/cuts.txt)
+	@grep -q "^spare_i005a_nand0,.*,fix13_a_dec_write," $(PATCH_CASES)/held_high_spares.csv \
+		&& ! grep -q "^spare_i005a_.*sg13g2_a22oi_1" $(PATCH_CASES)/held_high_spares.csv \
+		|| { echo "FAIL: held tie-high not passed over"; exit 1; }
+	@echo "ok: held tie-high passed over: $$(grep -h ',fix13_a_dec_address,' $(PATCH_CASES)/held_high_spares.csv | cut -d, -f1-5)"
+
+	@# a cut net missing from the layout
+	sed 's|^b address_0_low .*|b address_0_low u_sequencer.u_parser_tmr_b/_099_|' $(PATCH_CASE_DIR)/cuts.txt \
+		> $(PATCH_CASES)/missing_cut.txt
+	$(call expect_patch_failure,missing_cut,,$(PATCH_CASES)/missing_cut.txt,no net u_sequencer.u_parser_tmr_b/_099_ in)
+
+	@# copy c islands without their MUX2 and inverters
+	$(call expect_patch_failure,band_short,--band-without c mux0 inv0 inv1,$(PATCH_CASE_DIR)/cuts.txt,\
+		no island of band tmr_x3_c has a free spare for fix13_c_bit0 (mux2))
+
+	@# the first stage's clock parent already at eight loads
+	$(call expect_patch_failure,parent_full,--clock-loads 8,$(PATCH_CASE_DIR)/cuts.txt,\
+		clock parent clknet_1_0_0_clk_core has no free load)
+
+	@# the first stage's leaf buffer behind a clock gate
+	$(call expect_patch_failure,gated_leaf,--with 'cell u_tagger.clock_gate sg13g2_slgcp_1 260.00 238.14' \
+		--with 'wire u_tagger.gated_clock u_tagger.clock_gate GCLK clkbuf_2_1_0_clk_core A',$(PATCH_CASE_DIR)/cuts.txt,\
+		clknet_2_1_0_clk_core is not a leaf of the ungated clk_core tree)
+
+	@# Metal5 on the flip-flop tie nets of both plain islands
+	$(call expect_patch_failure,held_ties,--with 'route spare_i007_tie_lo0 Metal5' --with 'route spare_i008_tie_lo0 Metal5',\
+		$(PATCH_CASE_DIR)/cuts.txt,no plain island has a free flip-flop and buffer)
+
+	@# Metal5 on both scan links into ungated flip-flops
+	$(call expect_patch_failure,held_scan,--with 'route u_tagger.phase[0] Metal5' --with 'route u_tagger.phase[1] Metal5',\
+		$(PATCH_CASE_DIR)/cuts.txt,no scan link into an ungated clk_core flip-flop)
+
+	@# Metal5 on a cut net, which is routed again whole
+	$(call expect_patch_failure,held_cut,--with 'route u_sequencer.u_parser_tmr_b/_064_ Metal5',$(PATCH_CASE_DIR)/cuts.txt,\
+		1 touched nets carry shapes on the held layers)
+
+	@# five more loads on the tie-high of the island that takes copy a's address decode
+	$(call expect_patch_failure,tie_high_full,$(PATCH_TIE_LOADS),$(PATCH_CASE_DIR)/cuts.txt,\
+		island i005a: tie-high would drive 9 pins)
+
+# COPY CLEARS FORCED WRONG
+# The status-clear run with one copy's clear held on or off, on the patched RTL
+# and on the routed netlist. The force reaches inside the design, which the
+# sign-off bench does not allow, so these runs are the project's own.
+R13_FORCED = $(R13)/forced-clear
+R13_RTL_FILES = $(R13_RTL) $(foreach m,$(SRAMS),tb/models/$(m).v) $(R13_SRC)/tb/ranging_modem_tb_pkg.sv $(R13_SRC)/tb/ranging_modem_tb.sv
+
+.PHONY: release13-forced-rtl release13-forced-netlist
+
+release13-forced-rtl: $(R13)/src.done
+	@rm -rf $(R13_FORCED)/rtl && mkdir -p $(R13_FORCED)/rtl
+	@printf '%s\n' $(abspath $(KIT_MODELS)/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell.v $(R13_RTL_FILES)) > $(R13_FORCED)/rtl/files.f
+	$(SIM_RUN) ranging_modem_tb $(R13_FORCED)/rtl/files.f +test=status_clear +define+CLEAR_NETS_RTL \
+		> $(R13_FORCED)/rtl/run.log 2>&1; status=$$?; grep -h "^ERROR\|^BENCH\|clear of copy" $(R13_FORCED)/rtl/run.log | tail -6; \
+		test $$status -eq 0 && grep -q "^BENCH PASS" $(R13_FORCED)/rtl/run.log \
+		&& test $$(grep -c "clear of copy [abc] held asserted, then held off" $(R13_FORCED)/rtl/run.log) -eq 3
+
+release13-forced-netlist: $(R13)/layout.done
+	@mkdir -p $(R13_FORCED)
+	python3 scripts/netlist_bench.py --design $(R13_DESIGN) --package $(R13_SRC)/rtl/ranging_modem_pkg.sv \
+		--cells $(KIT_MODELS)/sg13g2_stdcell.v --primitives $(KIT_MODELS)/sg13g2_udp.v \
+		$(foreach m,$(SRAMS),--model tb/models/$(m).v) --simulator "$(SIM_RUN)" --netlist $(R13_FINAL)/6_final.v \
+		--plusarg +test=status_clear --define CLEAR_NETS_NETLIST --no-search-figure --work $(R13_FORCED)/netlist

@@ -1,0 +1,2 @@
+fix_net case_inverted
+fix_connect spare_i062_inv0 B case_inverted
