@@ -12,6 +12,8 @@ from spare_coverage import (ORIENTS, ROLES, SPARE, TIE_HIGH, TIE_LOW, Bands, Fai
                             plain, read_components, read_lef, read_regions, read_text, section, units_of)
 
 HEADER = ["island", "instance", "cell", "x_um", "y_um", "orient", "band"]
+# After a fix, each spare's status (free, used or tie) and the net that a used one drives
+MARKED = HEADER + ["status", "serves"]
 ISLAND = re.compile(r"i\d{3}[abc]?$")
 TIE_NET = re.compile(r"spare_(i\d{3}[abc]?)_tie_((lo|hi)\d+)$")
 COORDINATE = re.compile(r"-?\d+\.\d{3}$")
@@ -66,21 +68,27 @@ def read_map(path):
         raise Failure(f"missing map {path}")
     with open(path, newline="") as lines:
         rows = list(csv.reader(lines))
-    if not rows or rows[0] != HEADER:
-        raise Failure(f"the first line of {path} must be exactly {','.join(HEADER)}")
-    return rows[1:]
+    if not rows or rows[0] not in (HEADER, MARKED):
+        raise Failure(f"the first line of {path} must be exactly {','.join(HEADER)}, or that and status,serves")
+    return rows[1:], rows[0] == MARKED
 
 
-def check_map(rows, path, components, units, masters, bands, faults):
+def check_map(rows, path, components, units, masters, bands, faults, marked=False):
     mapped = {}
+    status = {}
+    width = len(MARKED) if marked else len(HEADER)
     island_bands = defaultdict(set)
     island_roles = defaultdict(set)
     for number, row in enumerate(rows, start=2):
         where = f"{path}:{number}"
-        if len(row) != len(HEADER):
-            faults.append(f"{where} has {len(row)} fields, not {len(HEADER)}")
+        if len(row) != width:
+            faults.append(f"{where} has {len(row)} fields, not {width}")
             continue
-        island, instance, cell, x, y, orient, band = row
+        island, instance, cell, x, y, orient, band = row[:7]
+        if marked:
+            if row[7] not in ("free", "used", "tie") or (row[7] == "used") != bool(row[8]):
+                faults.append(f"{where}: status {row[7]!r} with serves {row[8]!r} cannot be read")
+            status[instance] = (row[7], row[8])
         parsed = SPARE.match(instance)
         if not ISLAND.match(island) or not parsed or parsed.group(1) != island or parsed.group(3) not in ROLES:
             faults.append(f"{where}: {instance} is not spare_{island}_<role> with a known role")
@@ -141,11 +149,35 @@ def check_map(rows, path, components, units, masters, bands, faults):
         missing = [role for role in ROLES if role not in island_roles[island]]
         if missing:
             faults.append(f"island {island} of the map lacks {', '.join(missing)}")
-    return mapped
+    return mapped, status
 
 
-def check_ties(islands, nets, faults, counts):
-    # Every spare input on a tie net of its own island, outputs open
+def check_used(name, role, pin_net, nets, island, serves, faults, counts):
+    # A used spare: every input connected, any that stays tied on its own
+    # island's tie net, and its output on the net that the map names
+    low, high, outputs = ROLES[role].low, ROLES[role].high, ROLES[role].outputs
+    for pin in low + high:
+        net = pin_net[name].get(pin)
+        tie = TIE_NET.match(net or "")
+        if net is None:
+            faults.append(f"{name} {pin} is not connected")
+        elif net.startswith("spare_") and (not tie or tie.group(1) != island):
+            faults.append(f"{name} {pin} is on net {plain(net)}, not on a tie net of island {island}")
+        elif tie:
+            counts["inputs of used spares left tied"] += 1
+        else:
+            counts["inputs of used spares in use"] += 1
+    driven = [plain(pin_net[name][pin]) for pin in outputs if pin in pin_net[name]]
+    if serves not in driven:
+        faults.append(f"{name} is used for {serves} in the map, its output drives {' '.join(driven) or 'nothing'}")
+    elif len(nets[pin_net[name][outputs[driven.index(serves)]]]) < 2:
+        faults.append(f"{name} drives {serves}, which has no load")
+    counts["used spares"] += 1
+
+
+def check_ties(islands, nets, faults, counts, status=None):
+    # Every spare input on a tie net of its own island, outputs open, except for
+    # spares that the map gives as used
     pin_net = defaultdict(dict)
     for net, pins in nets.items():
         for instance, pin in pins:
@@ -154,6 +186,9 @@ def check_ties(islands, nets, faults, counts):
     for island in sorted(islands):
         for role, name in sorted(islands[island].items()):
             low, high, outputs = ROLES[role].low, ROLES[role].high, ROLES[role].outputs
+            if status and status.get(plain(name), ("free",))[0] == "used":
+                check_used(name, role, pin_net, nets, island, status[plain(name)][1], faults, counts)
+                continue
             for pin, level in [(pin, "lo") for pin in low] + [(pin, "hi") for pin in high]:
                 wanted = "low" if level == "lo" else "high"
                 net = pin_net[name].get(pin)
@@ -211,7 +246,7 @@ def main():
 
     masters = read_lef(arguments.lef)
     check_roles(masters)
-    rows = read_map(arguments.map)
+    rows, marked = read_map(arguments.map)
     text = read_text(arguments.def_file)
     units = units_of(text, arguments.def_file)
     components = read_components(text, arguments.def_file)
@@ -223,9 +258,9 @@ def main():
             raise Failure(f"no LEF view of {component.master} ({name})")
 
     islands, faults = islands_of(components)
-    mapped = check_map(rows, arguments.map, components, units, masters, bands, faults)
+    mapped, status = check_map(rows, arguments.map, components, units, masters, bands, faults, marked)
     counts = Counter()
-    check_ties(islands, nets, faults, counts)
+    check_ties(islands, nets, faults, counts, status if marked else None)
 
     # COUNTS
     print(f"Spare-cell map {arguments.map} against {arguments.def_file}")
@@ -238,7 +273,8 @@ def main():
     for master, count in sorted(by_master.items()):
         print(f"  {master}: {count}")
     for key in ("tie nets, low", "tie nets, high", "pins tied low", "pins tied high", "open outputs",
-                "tie cells without loads"):
+                "tie cells without loads") + (("used spares", "inputs of used spares in use",
+                                               "inputs of used spares left tied") if marked else ()):
         print(f"{key}: {counts[key]}")
 
     if not islands and not rows:
@@ -251,7 +287,11 @@ def main():
     if faults:
         print(f"spare_map: FAIL, {len(faults)} {'fault' if len(faults) == 1 else 'faults'}, first: {faults[0]}")
         return 1
-    print("spare_map: the map matches the DEF, every spare input tied within its island and every output open")
+    if marked:
+        print("spare_map: the map matches the DEF, every free spare tied within its island with its output open, "
+              "and every used spare drives the net that the map gives")
+    else:
+        print("spare_map: the map matches the DEF, every spare input tied within its island and every output open")
     return 0
 
 
