@@ -169,7 +169,8 @@ release12-handoff: $(R12)/eco.done
 release12-paths:
 	python3 scripts/compare_paths.py --before $(R11)/signoff/timing --after $(R12)/signoff/timing | tee $(R12)/reports/paths.txt
 
-# A setup slack 50 ps worse must fail
+# A setup slack 50 ps worse must fail, also where the endpoint's worse path is
+# in its second path group
 compare-paths-cases:
 	@mkdir -p $(R12)
 	python3 scripts/compare_paths.py --before tests/cases/compare_paths/before --after tests/cases/compare_paths/before > /dev/null
@@ -177,6 +178,11 @@ compare-paths-cases:
 		--after tests/cases/compare_paths/after > $(R12)/compare-paths-case.log 2>&1; then echo "FAIL: a 50 ps loss passed"; exit 1; fi
 	@grep -q "FAIL: the worst slack moved" $(R12)/compare-paths-case.log || { echo "FAIL: no message"; exit 1; }
 	@echo "ok: a 50 ps loss of setup slack is rejected"
+	@# an endpoint in two path groups, the worse one listed second
+	@if python3 scripts/compare_paths.py --before tests/cases/compare_paths/before \
+		--after tests/cases/compare_paths/groups > $(R12)/compare-paths-groups.log 2>&1; then echo "FAIL: a loss in a second path group passed"; exit 1; fi
+	@grep -q "worst +0.3617 before, +0.1700 after" $(R12)/compare-paths-groups.log || { echo "FAIL: no message"; exit 1; }
+	@echo "ok: a loss in an endpoint's second path group is rejected"
 
 # INSERTION SCRIPT ON A SMALL CASE
 # One SRAM with its pin keep-out, one triplication zone and a few registers:

@@ -19,8 +19,11 @@ def read_paths(path):
         raise Failure(f"missing report {path}")
     text = Path(path).read_text()
     paths = {}
+    # An endpoint can be in several path groups (a clock and a path delay), and
+    # its worst slack counts
     for start, end, slack in PATH.findall(text):
-        paths.setdefault(end, (float(slack), start))
+        if end not in paths or float(slack) < paths[end][0]:
+            paths[end] = (float(slack), start)
     if not paths:
         raise Failure(f"no paths in {path}")
     if text.count("Startpoint:") != len(PATH.findall(text)):
