@@ -241,6 +241,59 @@ were built. They are added as a base-layer ECO on that database
      - The bound is set before the whole run from both the tie nets and the new cells.
      - [frozen] figures of the release 1.2 sign-off
 
+Release 1.3 change
+------------------
+
+The two changes of release 1.3, one tag per strobe pulse and the ``STATUS`` clear,
+were read against the routed release 1.2 layout, its spare map and the released
+interface before the fix was made. They are built as a metal-only fix on that
+database (``runs/011-release-1.3``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 25 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - The tagger sits among registers on gated clocks. A leaf fed from a transform-clock net clocks the previous-strobe register only during transforms, so idle strobes after a reset make no tag, and after a search closes the gate each high cycle makes a tag again.
+     - The new leaf is fed from the parent net of the first strobe stage's own ungated ``clk_core`` leaf.
+     - Strobes in idle after a reset and after a search in the patched bench on the RTL and the routed netlist; the patch script refuses a gated leaf (``make metal-patch-cases``); sign-off clocks and equivalence
+   * - G2
+     - serious
+     - A synthesis of the patched RTL uses cell types that no spare has and folds the clear into the saturation logic, so a mapping of it stops or adds cells.
+     - The patch netlist is built in the islands' types only, cut at nets of release 1.2 (counter next-state nets, each copy's voted address and write terms, event nets), and proved equivalent to a synthesis of the patched RTL.
+     - Cell types of the patch report; ``make release13-patch-equiv``; [frozen] cells added 0
+   * - G3
+     - serious
+     - A touched net is routed again whole. The clock parent net, spare tie nets and chain links can carry Metal5 and Via4 shapes, which a route on Metal1 to Metal4 removes.
+     - The patch script reads each touched net's layers from the release 1.2 DEF and passes over spares and links on such nets; the clock parent keeps its wiring and gets a branch on Metal1 to Metal4. The stage holds every other net with held-layer wiring.
+     - Mask change list; [frozen] held layers; the stage's DEF comparison
+   * - G4
+     - serious
+     - The new leaf loads its parent net with one more buffer and a branch, so the sibling leaves arrive later and paths that the patch does not touch move.
+     - The target is each mode and corner's worst setup and hold within 0.02 ns of release 1.2; the sibling leaves' paths are reported with the patch's.
+     - ``make release13-paths`` and ``release13-metal-paths``
+   * - G5
+     - minor
+     - A reset on the previous-strobe register tags a pulse held across the reset's end (reset value 0) or loses one rising in the first cycle after it (stored inverse).
+     - No reset: the register samples the strobe through the core reset.
+     - Pulses held across the reset's end and rising in the first cycle after it, in the patched bench
+   * - G6
+     - minor
+     - Each copy's clear reaches sixteen gate inputs over several islands, beyond the fanout limit of eight for an x1 driver, and copy c's islands lie farthest.
+     - Two spare ``buf_4`` a copy, beside its decode, drive eight loads each; copy c's wires are timed as patch paths.
+     - Sign-off electrical check; patch path report
+   * - G7
+     - minor
+     - The integration notes take every spare of the map off the fault list, which would drop the used spares, now logic under test.
+     - Only unused spares and the tied pins of used ones leave the fault list.
+     - Integration notes, section Release 1.3
+
 Results
 -------
 

@@ -112,7 +112,7 @@ marked-map-cases:
 R13_FINAL = $(R13_RESULTS)/metal
 R13_RECORD = runs/release-1.3.sha256
 
-.PHONY: release13-check release13-record release13-map release13-chains release13-own-checks release13-listed-checks \
+.PHONY: release13-check release13-record release13-map release13-chains release13-own-checks release13-listed-checks release13-mutant-proofs \
 	release13-signoff release13-equiv release13-views release13-handoff release13-paths release13-metal-paths
 
 release13-check: $(R13)/layout.done
@@ -153,6 +153,7 @@ release13-own-checks: $(R13)/layout.done
 
 release13-listed-checks:
 	$(call listed_check,spare_coverage,spare-coverage $(R13_SPARE_CHECKS))
+	$(call listed_check,release13_paths,release13-paths)
 
 # One chain is one flip-flop longer than in release 1.2, the others as long
 release13-chains:
@@ -160,14 +161,20 @@ release13-chains:
 	@grep '^chain [0-9]*: [0-9]* flip-flops' $(R12)/reports/scan_shift.txt | cut -d, -f1 > $(R13)/chains-1.2.txt
 	@grep '^chain [0-9]*: [0-9]* flip-flops' $(R13)/reports/scan_shift.txt | cut -d, -f1 > $(R13)/chains-1.3.txt
 	@test $$(wc -l < $(R13)/chains-1.3.txt) -eq 8 || { echo "FAIL: release 1.3 has not eight chains"; exit 1; }
-	@paste -d' ' $(R13)/chains-1.2.txt $(R13)/chains-1.3.txt | awk '{ if ($$6 == $$3 + 1) longer++; else if ($$6 != $$3) other++ } \
+	@paste -d' ' $(R13)/chains-1.2.txt $(R13)/chains-1.3.txt | awk '{ if ($$7 == $$3 + 1) longer++; else if ($$7 != $$3) other++ } \
 		END { if (longer != 1 || other) { print "FAIL: chains of release 1.3 against 1.2: " longer + 0 " one longer, " other + 0 " otherwise changed"; exit 1 } }'
 	@echo "ok: $$(diff $(R13)/chains-1.2.txt $(R13)/chains-1.3.txt | grep '^>' | sed 's/^> //'), one longer than in release 1.2"
 
 release13-signoff: $(R13)/layout.done $(R13_NETLIST)
 	signoff run $(R13_CONFIG) $(SIGNOFF_ARGS) --out $(R13)/signoff; status=$$?; \
 		$(MAKE) --no-print-directory release13-own-checks || status=1; \
+		$(MAKE) --no-print-directory release13-mutant-proofs || status=1; \
 		exit $$status
+
+# The survivors of release 1.1, the same six in the release 1.3 draw, proved on
+# the patched copy
+release13-mutant-proofs: $(R13)/src.done
+	$(MUTANT_PROOF) --manifest tests/cases/mutant_proofs/survivors.toml --root $(R13_SRC) --work $(R13)/mutant_proofs
 
 # EQUIVALENCE
 # The routed netlist of release 1.3 against the patched RTL
@@ -278,7 +285,7 @@ metal-patch-cases:
 
 	@# copy c islands without their MUX2 and inverters
 	$(call expect_patch_failure,band_short,--band-without c mux0 inv0 inv1,$(PATCH_CASE_DIR)/cuts.txt,\
-		no island of band tmr_x3_c has a free spare for fix13_c_bit0 (mux2))
+		no island of band tmr_x3_c has a free spare for every next-state gate of copy c)
 
 	@# the first stage's clock parent already at eight loads
 	$(call expect_patch_failure,parent_full,--clock-loads 8,$(PATCH_CASE_DIR)/cuts.txt,\
@@ -312,7 +319,7 @@ metal-patch-cases:
 R13_FORCED = $(R13)/forced-clear
 R13_RTL_FILES = $(R13_RTL) $(foreach m,$(SRAMS),tb/models/$(m).v) $(R13_SRC)/tb/ranging_modem_tb_pkg.sv $(R13_SRC)/tb/ranging_modem_tb.sv
 
-.PHONY: release13-forced-rtl release13-forced-netlist
+.PHONY: release13-forced-rtl release13-forced-netlist release13-counter-slacks
 
 release13-forced-rtl: $(R13)/src.done
 	@rm -rf $(R13_FORCED)/rtl && mkdir -p $(R13_FORCED)/rtl
@@ -322,9 +329,35 @@ release13-forced-rtl: $(R13)/src.done
 		test $$status -eq 0 && grep -q "^BENCH PASS" $(R13_FORCED)/rtl/run.log \
 		&& test $$(grep -c "clear of copy [abc] held asserted, then held off" $(R13_FORCED)/rtl/run.log) -eq 3
 
+R13_NETLIST_BENCH = python3 scripts/netlist_bench.py --design $(R13_DESIGN) --package $(R13_SRC)/rtl/ranging_modem_pkg.sv \
+	--cells $(KIT_MODELS)/sg13g2_stdcell.v --primitives $(KIT_MODELS)/sg13g2_udp.v \
+	$(foreach m,$(SRAMS),--model tb/models/$(m).v) --simulator "$(SIM_RUN)" --netlist $(R13_FINAL)/6_final.v --no-search-figure
+
+# The strobe and clear runs on the routed netlist, the clear with each copy's
+# clear net forced wrong in turn
 release13-forced-netlist: $(R13)/layout.done
 	@mkdir -p $(R13_FORCED)
-	python3 scripts/netlist_bench.py --design $(R13_DESIGN) --package $(R13_SRC)/rtl/ranging_modem_pkg.sv \
-		--cells $(KIT_MODELS)/sg13g2_stdcell.v --primitives $(KIT_MODELS)/sg13g2_udp.v \
-		$(foreach m,$(SRAMS),--model tb/models/$(m).v) --simulator "$(SIM_RUN)" --netlist $(R13_FINAL)/6_final.v \
-		--plusarg +test=status_clear --define CLEAR_NETS_NETLIST --no-search-figure --work $(R13_FORCED)/netlist
+	$(R13_NETLIST_BENCH) --plusarg +test=strobe_width --work $(R13_FORCED)/netlist_strobe
+	$(R13_NETLIST_BENCH) --plusarg +test=status_clear --define CLEAR_NETS_NETLIST --work $(R13_FORCED)/netlist_clear
+	@test $$(grep -c "clear of copy [abc] held asserted, then held off" $(R13_FORCED)/netlist_clear/simulation.log) -eq 3 \
+		|| { echo "FAIL: the forced clears did not run on the netlist"; exit 1; }
+# PICTURE OF THE FIX
+# The used spares by copy and the nets that the stage routed, with close views of
+# the tagger and of channel X3
+runs/011-metal-fix.png: $(R13)/layout.done scripts/metal_picture.py scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/metal_picture.py --def $(R13_FINAL)/6_final.def $(foreach l,$(FLOORPLAN_LEFS),--lef $(l)) \
+		--spares $(R13_PATCH_DIR)/spares.csv --nets $(R13_FLOW)/objects/ihp-sg13g2/ranging_modem/metal/metal_touched.txt \
+		--view tagger:260:700 --view 'X3, east:1000:330' --size 420 --out $@
+
+# SLACK AT THE STATUS COUNTERS
+# Setup slack at each counter register's next-state pin in both releases, from
+# each release's sign-off extraction at the slow corner
+release13-counter-slacks:
+	@mkdir -p $(R13)/reports
+	DB=$(R12_RESULTS)/eco/6_final.odb SPEF=$(R12)/signoff/parasitics/slow_1p08V_125C.spef OUT=$(R13)/reports/counter_slacks_1.2.txt \
+		$(PNR_VIEWS_RUN) flow/report_counter_slacks.tcl > $(R13)/reports/counter_slacks_1.2.log 2>&1 || (tail -5 $(R13)/reports/counter_slacks_1.2.log; exit 1)
+	DB=$(R13_FINAL)/6_final.odb SPEF=$(R13)/signoff/parasitics/slow_1p08V_125C.spef OUT=$(R13)/reports/counter_slacks_1.3.txt \
+		$(PNR_VIEWS_RUN) flow/report_counter_slacks.tcl > $(R13)/reports/counter_slacks_1.3.log 2>&1 || (tail -5 $(R13)/reports/counter_slacks_1.3.log; exit 1)
+	@join $(R13)/reports/counter_slacks_1.2.txt $(R13)/reports/counter_slacks_1.3.txt \
+		| awk '{ printf "%-48s %8.3f %8.3f %+7.3f\n", $$1, $$2, $$3, $$3 - $$2 }' | sort -k3 -n > $(R13)/reports/counter_slacks.txt
+	@head -8 $(R13)/reports/counter_slacks.txt
