@@ -167,7 +167,8 @@ release12-handoff: $(R12)/eco.done
 # From the timing reports of the two releases' whole sign-off runs; the worst
 # slack of each mode and check may move by 0.02 ns at most.
 release12-paths:
-	python3 scripts/compare_paths.py --before $(R11)/signoff/timing --after $(R12)/signoff/timing | tee $(R12)/reports/paths.txt
+	python3 scripts/compare_paths.py --before $(R11)/signoff/timing --after $(R12)/signoff/timing > $(R12)/reports/paths.txt; \
+		status=$$?; cat $(R12)/reports/paths.txt; exit $$status
 
 # A setup slack 50 ps worse must fail, also where the endpoint's worse path is
 # in its second path group

@@ -208,7 +208,8 @@ release13-handoff: $(R13)/layout.done $(R13_NETLIST)
 # a session
 release13-paths:
 	@mkdir -p $(R13)/reports
-	python3 scripts/compare_paths.py --before $(R12)/signoff/timing --after $(R13)/signoff/timing | tee $(R13)/reports/paths.txt
+	python3 scripts/compare_paths.py --before $(R12)/signoff/timing --after $(R13)/signoff/timing > $(R13)/reports/paths.txt; \
+		status=$$?; cat $(R13)/reports/paths.txt; exit $$status
 
 R13_PARENT_NET = $(shell awk '$$2 == "branch" {print $$1}' $(R13_PATCH_DIR)/touched.txt)
 R13_USED = $(shell awk -F, '$$8 == "used" {print $$2}' $(R13_MAP) 2>/dev/null)
@@ -285,7 +286,7 @@ metal-patch-cases:
 
 	@# copy c islands without their MUX2 and inverters
 	$(call expect_patch_failure,band_short,--band-without c mux0 inv0 inv1,$(PATCH_CASE_DIR)/cuts.txt,\
-		no island of band tmr_x3_c has a free spare for every next-state gate of copy c)
+		no island of band tmr_x3_c has a free spare for fix13_c_bit0 (mux2))
 
 	@# the first stage's clock parent already at eight loads
 	$(call expect_patch_failure,parent_full,--clock-loads 8,$(PATCH_CASE_DIR)/cuts.txt,\

@@ -173,9 +173,8 @@ class Patch:
         self.rewires = []      # (instance, pin, new net)
         self.new_nets = {}     # name -> "clock" or ""
 
-    def gate(self, name, kind, pins, copy, anchor, joins, late=False):
-        self.gates.append({"name": name, "type": kind, "pins": pins, "copy": copy, "anchor": anchor, "joins": joins,
-                           "late": late})
+    def gate(self, name, kind, pins, copy, anchor, joins):
+        self.gates.append({"name": name, "type": kind, "pins": pins, "copy": copy, "anchor": anchor, "joins": joins})
         output = pins[OUTPUT_PIN[kind]]
         self.new_nets.setdefault(output, "")
         return output
@@ -263,15 +262,11 @@ def build_copy(patch, cuts, copy):
         new = f"{prefix}_d{bit}"
         strobe = drivers["dropped" if bit < 8 else "errors"]
         anchor = layout.place(flop)
-        # The error count's next state comes after the parser's event logic and
-        # the carry chain, the latest paths into the counters
-        late = bit >= 8
         if bit in EVENT_BITS:
             event = need(EVENT_BITS[bit])
-            patch.gate(f"{prefix}_bit{bit}", "mux2", {"A0": old, "A1": event, "S": strobe, "X": new}, copy, anchor,
-                       [old, event], late)
+            patch.gate(f"{prefix}_bit{bit}", "mux2", {"A0": old, "A1": event, "S": strobe, "X": new}, copy, anchor, [old, event])
         else:
-            patch.gate(f"{prefix}_bit{bit}", "andnot", {"A": old, "clear": strobe, "Y": new}, copy, anchor, [old], late)
+            patch.gate(f"{prefix}_bit{bit}", "andnot", {"A": old, "clear": strobe, "Y": new}, copy, anchor, [old])
         patch.rewire(flop, "D", new)
 
 
@@ -400,95 +395,58 @@ def band_of(copy, zone):
     return "-" if copy == "plain" else f"tmr_{zone}_{copy}"
 
 
-def assign(gates, slots, allowed, cost):
-    """The smallest bound on the cost that lets every gate have a slot, then the
-    least sum of costs under it, by shortest augmenting paths."""
-    costs = sorted({cost(gate, slot) for gate in gates for slot in slots})
-
-    def edges(bound):
-        return {index: [(cost(gate, slot), number) for number, slot in enumerate(slots)
-                        if allowed(gate, slot) and cost(gate, slot) <= bound]
-                for index, gate in enumerate(gates)}
-
-    def matching(graph):
-        owner = {}
-
-        def augment(index, seen):
-            for _, number in graph[index]:
-                if number in seen:
-                    continue
-                seen.add(number)
-                if number not in owner or augment(owner[number], seen):
-                    owner[number] = index
-                    return True
-            return False
-
-        return sum(augment(index, set()) for index in graph) == len(gates)
-
-    low, high = 0, len(costs) - 1
-    if not costs or not matching(edges(costs[high])):
-        return None
-    while low < high:
-        middle = (low + high) // 2
-        if matching(edges(costs[middle])):
-            high = middle
-        else:
-            low = middle + 1
-    graph = edges(costs[low])
-
-    # Least sum under the bound: Bellman-Ford on the residual graph
-    owner = {}
-    for index in graph:
-        best = {("gate", index): (0.0, None)}
-        frontier = [("gate", index)]
-        while frontier:
-            following = []
-            for node in frontier:
-                cost, _ = best[node]
-                if node[0] == "gate":
-                    for weight, number in graph[node[1]]:
-                        target = ("slot", number)
-                        if target not in best or cost + weight < best[target][0] - 1e-9:
-                            best[target] = (cost + weight, node)
-                            following.append(target)
-                elif node[1] in owner:
-                    holder = owner[node[1]]
-                    weight = next(w for w, n in graph[holder] if n == node[1])
-                    target = ("gate", holder)
-                    if target not in best or cost - weight < best[target][0] - 1e-9:
-                        best[target] = (cost - weight, node)
-                        following.append(target)
-            frontier = following
-        ends = [(best[node][0], node) for node in best if node[0] == "slot" and node[1] not in owner]
-        if not ends:
-            return None
-        _, node = min(ends)
-        while node is not None:
-            previous = best[node][1]
-            if node[0] == "slot":
-                owner[node[1]] = previous[1]
-            node = best[previous][1] if previous is not None else None
-    return {gate_index: slots[number] for number, gate_index in owner.items()}
-
-
 def map_gates(patch, islands, zone, fixed, avoid=()):
     """Spares for the gates. A spare whose used inputs sit on a tie net with
-    shapes on the held layers is passed over, since that tie net is rerouted.
-    The decodes, buffers and tagger gates take the nearest island in turn; each
-    copy's sixteen next-state gates are then assigned together."""
+    shapes on the held layers is passed over, since that tie net is rerouted."""
     layout = patch.layout
 
     def clean(net):
         return not layout.net(net)["layers"] & HELD
 
-    def usable(island, role, pins, taken=()):
-        return [spare for spare in island["free"][role]
-                if spare not in avoid and spare not in taken and all(clean(layout.net_of(spare, pin)) for pin in pins)]
+    def pick(island, role, pins):
+        for spare in island["free"][role]:
+            if spare in avoid:
+                continue
+            if all(clean(layout.net_of(spare, pin)) for pin in pins):
+                return spare
+        return None
 
-    def emit(gate, form, spares, name):
+    used = []          # (gate name, type, spare instance, pins, island)
+    for gate in patch.gates:
+        band = band_of(gate["copy"], zone)
+        candidates = []
+        if gate["type"] == "andnot":
+            forms = ANDNOT_FORMS
+            form_pins, form_high = FORM_PINS, FORM_HIGH
+        else:
+            pins = [pin for pin, net in gate["pins"].items() if pin != OUTPUT_PIN[gate["type"]] and net != 0]
+            forms = [(gate["type"],)]
+            form_pins = {forms[0]: [tuple(pins)]}
+            form_high = {forms[0]: any(net == 1 for net in gate["pins"].values())}
+        for name, island in islands.items():
+            if island["band"] != band:
+                continue
+            if gate["name"] in fixed and fixed[gate["name"]] != name:
+                continue
+            for form in forms:
+                if form_high[form] and not clean(island["tie_hi"]):
+                    continue
+                chosen = []
+                for kind, pins in zip(form, form_pins[form]):
+                    role = ROLES[kind][0]
+                    spare = pick({"free": {role: [s for s in island["free"][role] if s not in chosen]}}, role, pins)
+                    if spare is None:
+                        break
+                    chosen.append(spare)
+                else:
+                    candidates.append((distance(island["place"], gate["anchor"]), len(form), name, form, chosen))
+        if not candidates:
+            raise Failure(f"no island of band {band} has a free spare for {gate['name']} ({gate['type']})")
+        candidates.sort()
+        _, _, name, form, spares = candidates[0]
         island = islands[name]
-        for kind, spare in zip(form, spares):
-            island["free"][ROLES[kind][0]].remove(spare)
+        for spare in spares:
+            island["free"][ROLES[form[spares.index(spare)]][0]].remove(spare)
         pins = gate["pins"]
         if gate["type"] != "andnot":
             used.append((gate["name"], form[0], spares[0], pins, name))
@@ -504,62 +462,6 @@ def map_gates(patch, islands, zone, fixed, avoid=()):
             patch.new_nets[inverted] = ""
             used.append((gate["name"] + "_inv", "xor2", spares[0], {"A": pins["A"], "B": 1, "X": inverted}, name))
             used.append((gate["name"], "oai21", spares[1], {"A1": inverted, "A2": pins["clear"], "B1": 1, "Y": pins["Y"]}, name))
-
-    def next_state(gate):
-        return gate["type"] == "andnot" or (gate["type"] == "mux2" and gate["copy"] != "plain")
-
-    used = []          # (gate name, type, spare instance, pins, island)
-
-    # ONE AT A TIME
-    for gate in patch.gates:
-        if next_state(gate):
-            continue
-        band = band_of(gate["copy"], zone)
-        pins = [pin for pin, net in gate["pins"].items() if pin != OUTPUT_PIN[gate["type"]] and net != 0]
-        high = any(net == 1 for net in gate["pins"].values())
-        candidates = []
-        for name, island in islands.items():
-            if island["band"] != band or (gate["name"] in fixed and fixed[gate["name"]] != name):
-                continue
-            if high and not clean(island["tie_hi"]):
-                continue
-            spares = usable(island, ROLES[gate["type"]][0], pins)
-            if spares:
-                candidates.append((distance(island["place"], gate["anchor"]), name, spares[0]))
-        if not candidates:
-            raise Failure(f"no island of band {band} has a free spare for {gate['name']} ({gate['type']})")
-        _, name, spare = min(candidates)
-        emit(gate, (gate["type"],), [spare], name)
-
-    # NEXT-STATE GATES OF EACH COPY
-    # Slots: the MUX2, each inverter and NOR2 pair, and the XOR2 and OAI21 pair
-    # where the island's tie-high is clean. The gates on the latest paths are
-    # assigned first, so that they take the spares nearest their registers.
-    groups = sorted({(gate["copy"], not gate["late"]) for gate in patch.gates if next_state(gate)})
-
-    def cost(gate, slot):
-        return distance(slot["place"], gate["anchor"])
-
-    for copy, early in groups:
-        band = band_of(copy, zone)
-        gates = [gate for gate in patch.gates if next_state(gate) and gate["copy"] == copy and gate["late"] != early]
-        slots = []
-        for name, island in islands.items():
-            if island["band"] != band:
-                continue
-            for mux in usable(island, "mux", ("A0", "A1", "S")):
-                slots.append({"island": name, "place": island["place"], "form": ("mux2",), "spares": [mux]})
-            for inverter, nor in zip(usable(island, "inv", ("A",)), usable(island, "nor", ("A", "B"))):
-                slots.append({"island": name, "place": island["place"], "form": ("inv", "nor2"), "spares": [inverter, nor]})
-            if clean(island["tie_hi"]):
-                for xor, oai in zip(usable(island, "xor", ("A", "B")), usable(island, "oai", ("A1", "A2", "B1"))):
-                    slots.append({"island": name, "place": island["place"], "form": ("xor2", "oai21"), "spares": [xor, oai]})
-        chosen = assign(gates, slots, lambda gate, slot: gate["type"] == "andnot" or slot["form"] == ("mux2",), cost)
-        if chosen is None:
-            raise Failure(f"no island of band {band} has a free spare for every next-state gate of copy {copy}")
-        for index, gate in enumerate(gates):
-            slot = chosen[index]
-            emit(gate, slot["form"] if gate["type"] == "andnot" else ("mux2",), slot["spares"], slot["island"])
     return used
 
 
