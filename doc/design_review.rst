@@ -327,3 +327,19 @@ off every chain in its bad case, and the scan shift passes through all eight cha
 with the lengths of release 1.1. For F4, the bound was 1.5 times the 1,690 tie nets
 and 6,084 new cells (11,661), and the sign-off measured 3,104 rerouted nets
 (``runs/010-release-1.2``).
+
+For G1, the previous-strobe register is clocked by a new leaf on the parent net of
+``strobe_1``'s own ungated ``clk_core`` leaf, the patch script refuses a gated leaf
+in its bad case, and the strobe cases after a reset and after a search pass on the
+patched RTL and on the routed netlist. For G2, the patch netlist has 94 cells of the
+islands' types only and is equivalent to a synthesis of the patched RTL before and
+after routing; [frozen] measured no cell added. For G3, none of the 146 nets routed
+again whole has Metal5 or Via4 shapes, the clock parent keeps its wiring, and the
+mask change list and [frozen] show Metal5, Via4 and the top layers unchanged. G4 is
+open: hold moves by 0.1 ps, but the worst setup slack falls from +0.352 to +0.171 ns
+in func and from +2.149 to +1.641 ns in shift, on the gated error-count paths. For
+G5, the pulses held across the reset's end and rising in the first cycle after it
+pass in the patched bench. For G6, each copy's two clear buffers sit beside its
+decode and drive eight loads each, and the electrical check passes. For G7, the
+integration notes take only the unused spares and the 38 tied inputs of used ones
+off the fault list (``runs/011-release-1.3``).

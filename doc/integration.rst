@@ -8,15 +8,94 @@ and fast corners, the routed netlist, SPEF, the constraints of both modes and th
 order of its scan chains. These notes are for the chip's floorplan, power, clock,
 timing and test owners.
 
-Every figure names the run behind it. ``runs/010-release-1.2`` is the layout of
-release 1.2, which is handed over: the release 1.1 layout of ``runs/009-release-1.1``
-with spare-cell islands added, and release 1.1 is the release 1.0 layout of
-``runs/008-release`` with one functional patch. Each was built from a clean checkout
+Every figure names the run behind it. ``runs/011-release-1.3`` is the layout of
+release 1.3, which is handed over: the release 1.2 layout of ``runs/010-release-1.2``
+with a metal-only fix. Release 1.2 is the release 1.1 layout of
+``runs/009-release-1.1`` with spare-cell islands added, and release 1.1 is the
+release 1.0 layout of ``runs/008-release`` with one functional patch. Each was built from a clean checkout
 and signed off whole. Where a figure below moved with a later release, the latest
 value is given. Where the sign-off
 reports no figure, the scripts named below read it from the routed DEF and from the
 sign-off's extraction. Figures that rest on the typical corner alone are marked as
 estimates.
+
+Release 1.3
+-----------
+
+Release 1.3 changes two behaviours and no port (``runs/011-release-1.3``). A pulse
+on ``epoch_strobe`` of any width makes one time tag, in its first high cycle, and a
+``CONFIG_WRITE`` to ``STATUS`` clears ``packet_errors`` and ``dropped_tags``. The
+rules are in the specification (sections Strobe pulses and Status counters) and the
+interface note (section Clearing the status counters). It is a metal-only fix on
+the routed release 1.2 database: no cell is added, removed, moved or resized, and the
+base layers, fill, Metal5, Via4 and the top metals are the release 1.2 masks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - Cells placed, spares used
+     - 64,878, none
+     - 64,878, 94
+   * - Setup slack, worst (``func``, slow corner; ``shift``)
+     - +0.352 ns; +2.149 ns
+     - +0.171 ns; +1.641 ns
+   * - Hold slack, worst (``func`` and ``shift``, fast corner)
+     - +0.099 ns, +0.116 ns
+     - +0.099 ns, +0.116 ns
+   * - ``clk_core`` mean insertion delay at the registers, slow corner
+     - 1.501 ns
+     - 1.501 ns
+   * - Power at the workload, typical corner (estimate), of which leakage
+     - 46.13 mW, 13.5 uW
+     - 46.15 mW, 13.5 uW
+   * - Static drop, worst rail
+     - 0.070%
+     - 0.070%
+
+The worst setup paths of release 1.3 end at the status counters inside the block,
+which the clear gates at the end of their next-state logic. They stay positive but
+lose up to 0.9 ns against release 1.2.
+
+Masks to re-cut
+~~~~~~~~~~~~~~~
+
+Only Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 change. The hand-off's
+``mask_changes.csv`` compares every GDS layer with release 1.2, with its shape counts
+and status (changed or same), and is read back against both GDS files by ``make
+release13-masks``. The base-layer masks and Via4 to TopMetal1 are reused.
+
+Spares used
+~~~~~~~~~~~
+
+The fix uses 94 spares in 28 islands. The hand-off's ``spare_map.csv`` gains two
+columns: ``status`` (``free``, ``used`` or ``tie``) and, for a used spare, the net
+that its output drives (``fix13_<copy>_d<bit>`` for a counter bit's next state,
+``fix13_clear_<copy>`` for a copy's clear, ``fix13_strobe_*`` for the tagger). Each
+copy's clear comes from its own parser's decode and drives only its own counters
+through two ``buf_4`` of its own band; no net is shared between copies. The
+previous-strobe register is ``spare_i072_dff0``, clocked by ``spare_i072_buf0``, a
+new leaf on the parent net of ``strobe_1``'s ungated ``clk_core`` leaf. It has no
+reset; its ``RESET_B`` stays on its island's tie-high.
+
+Scan chains
+~~~~~~~~~~~
+
+The previous-strobe register is stitched into chain 0 between
+``u_track.u_loop_tmr_c/state[134]`` and ``u_track.u_loop_tmr_a/state[135]``, with
+its scan enable from the ``scan_en`` buffer of its successor. Chain 0 is now 887
+flip-flops long, the other seven keep the lengths of release 1.2, and
+``scan_chains.txt`` in the hand-off gives the new order.
+
+Test of the spares
+~~~~~~~~~~~~~~~~~~
+
+The used spares are logic under test and stay on the fault list. The test owner must
+take off it the 4,300 unused logic spares, the 1,690 tie cells and the 38 input pins
+of used spares that are still tied (for example a MUX2's second input where it gates
+a bit to zero). The unused spare flip-flops are on no chain, as in release 1.2.
 
 Release 1.2
 -----------
@@ -110,8 +189,9 @@ and fails on a spare flip-flop that is clocked but on no chain.
 Test of the spares
 ~~~~~~~~~~~~~~~~~~
 
-The spares are not testable: their inputs are tied and their outputs open. The test
-owner must take every cell of ``spare_map.csv`` off the fault list. The 6,084
+The spares are not testable: their inputs are tied and their outputs open. For
+release 1.2 the test owner must take every cell of ``spare_map.csv`` off the fault
+list (release 1.3 keeps its used spares on it, above). The 6,084
 spares have 11,154 tied input pins (10,478 low, 676 high) and 4,394 open outputs,
 so their pins alone carry 31,096 stuck-at faults that no pattern can detect. The
 676 spare flip-flops are not scan cells of any chain, and the eight chains keep the

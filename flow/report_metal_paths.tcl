@@ -62,12 +62,18 @@ foreach name $::env(PATCH_CELLS) {
 set out [open $::env(REPORT) w]
 proc worst {out label kind args} {
   global corner check
+  # One path a group comes back; the least slack of them counts
   set paths [find_timing_paths -path_delay $kind -group_path_count 1 {*}$args]
   if {![llength $paths]} {
     puts $out [format "%-34s %-5s %-4s no path" $label $check $corner]
     return
   }
   set path [lindex $paths 0]
+  foreach other $paths {
+    if {[get_property $other slack] < [get_property $path slack]} {
+      set path $other
+    }
+  }
   puts $out [format "%-34s %-5s %-4s %7.3f ns  %s -> %s" $label $check $corner [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
