@@ -112,7 +112,7 @@ marked-map-cases:
 R13_FINAL = $(R13_RESULTS)/metal
 R13_RECORD = runs/release-1.3.sha256
 
-.PHONY: release13-check release13-record release13-map release13-chains release13-own-checks release13-listed-checks release13-mutant-proofs \
+.PHONY: release13-check release13-record release13-map release13-chains release13-own-checks release13-listed-checks release13-mutant-proofs chain-length-cases chain-length-case \
 	release13-signoff release13-equiv release13-views release13-handoff release13-paths release13-metal-paths
 
 release13-check: $(R13)/layout.done
@@ -155,15 +155,37 @@ release13-listed-checks:
 	$(call listed_check,spare_coverage,spare-coverage $(R13_SPARE_CHECKS))
 	$(call listed_check,release13_paths,release13-paths)
 
-# One chain is one flip-flop longer than in release 1.2, the others as long
+# One chain is one flip-flop longer than in release 1.2, the others as long.
+# Arguments: chain lengths before and after, one "chain N: M flip-flops" a line
+define one_chain_longer
+	@test $$(wc -l < $(2)) -eq 8 || { echo "FAIL: $(2) has not eight chains"; exit 1; }
+	@paste -d' ' $(1) $(2) | awk '{ if ($$1 != "chain" || $$5 != "chain" || $$2 != $$6) bad++; \
+		else if ($$7 == $$3 + 1) longer++; else if ($$7 != $$3) other++ } \
+		END { if (bad || longer != 1 || other) { print "FAIL: chains against the earlier release: " longer + 0 " one longer, " \
+		other + 0 " otherwise changed, " bad + 0 " lines unread"; exit 1 } }'
+	@echo "ok: $$(diff $(1) $(2) | grep '^>' | sed 's/^> //'), one longer than before"
+endef
+
 release13-chains:
 	@test -s $(R12)/reports/scan_shift.txt || $(MAKE) --no-print-directory scan-shift $(R12_CHECKS)
 	@grep '^chain [0-9]*: [0-9]* flip-flops' $(R12)/reports/scan_shift.txt | cut -d, -f1 > $(R13)/chains-1.2.txt
 	@grep '^chain [0-9]*: [0-9]* flip-flops' $(R13)/reports/scan_shift.txt | cut -d, -f1 > $(R13)/chains-1.3.txt
-	@test $$(wc -l < $(R13)/chains-1.3.txt) -eq 8 || { echo "FAIL: release 1.3 has not eight chains"; exit 1; }
-	@paste -d' ' $(R13)/chains-1.2.txt $(R13)/chains-1.3.txt | awk '{ if ($$7 == $$3 + 1) longer++; else if ($$7 != $$3) other++ } \
-		END { if (longer != 1 || other) { print "FAIL: chains of release 1.3 against 1.2: " longer + 0 " one longer, " other + 0 " otherwise changed"; exit 1 } }'
-	@echo "ok: $$(diff $(R13)/chains-1.2.txt $(R13)/chains-1.3.txt | grep '^>' | sed 's/^> //'), one longer than in release 1.2"
+	$(call one_chain_longer,$(R13)/chains-1.2.txt,$(R13)/chains-1.3.txt)
+
+# Lengths with one chain one longer pass; two chains longer, and a chain two
+# longer, must fail
+CHAIN_CASES = tests/cases/chain_lengths
+
+chain-length-cases:
+	$(call one_chain_longer,$(CHAIN_CASES)/before.txt,$(CHAIN_CASES)/one_longer.txt)
+	@for bad in two_longer two_more; do \
+		if $(MAKE) --no-print-directory -s chain-length-case CHAIN_AFTER=$(CHAIN_CASES)/$$bad.txt > $(R13)/chain-$$bad.log 2>&1; then \
+			echo "FAIL: $$bad passed"; exit 1; fi; \
+		grep -q "FAIL: chains against the earlier release" $(R13)/chain-$$bad.log || { echo "FAIL: $$bad: no message"; exit 1; }; \
+		echo "ok: $$bad rejected: $$(grep FAIL $(R13)/chain-$$bad.log)"; done
+
+chain-length-case:
+	$(call one_chain_longer,$(CHAIN_CASES)/before.txt,$(CHAIN_AFTER))
 
 release13-signoff: $(R13)/layout.done $(R13_NETLIST)
 	signoff run $(R13_CONFIG) $(SIGNOFF_ARGS) --out $(R13)/signoff; status=$$?; \
