@@ -256,55 +256,55 @@ release13-metal-paths: $(R13_MAP)
 # islands. The good case must give the listed report lines, spares on a tie
 # net with Metal5 must be passed over, and every bad case must fail with its
 # own message.
-PATCH_CASES = build/metal-patch-cases
+METAL_PATCH_CASES = build/metal-patch-cases
 PATCH_CASE_DIR = tests/cases/metal_patch
 PATCH_CASE_LAYOUT = python3 $(PATCH_CASE_DIR)/make_case.py
-PATCH_CASE_RUN = python3 scripts/metal_patch.py --def $(PATCH_CASES)/$(1).def --spares $(PATCH_CASES)/$(1).csv --cuts $(2) \
-	--tcl $(PATCH_CASES)/$(1).tcl --netlist $(PATCH_CASES)/$(1).v --table $(PATCH_CASES)/$(1)_spares.csv \
-	--report $(PATCH_CASES)/$(1).txt --touched $(PATCH_CASES)/$(1)_touched.txt > $(PATCH_CASES)/$(1).log 2>&1
+PATCH_CASE_RUN = python3 scripts/metal_patch.py --def $(METAL_PATCH_CASES)/$(1).def --spares $(METAL_PATCH_CASES)/$(1).csv --cuts $(2) \
+	--tcl $(METAL_PATCH_CASES)/$(1).tcl --netlist $(METAL_PATCH_CASES)/$(1).v --table $(METAL_PATCH_CASES)/$(1)_spares.csv \
+	--report $(METAL_PATCH_CASES)/$(1).txt --touched $(METAL_PATCH_CASES)/$(1)_touched.txt > $(METAL_PATCH_CASES)/$(1).log 2>&1
 PATCH_TIE_LOADS = $(foreach k,0 1 2 3 4,--with 'cell tie_load_$(k) sg13g2_inv_1 1$(k)0.00 7.56') \
 	--with 'wire spare_i005a_tie_hi0 spare_i005a_hi0 L_HI spare_i005a_dff0 RESET_B spare_i005a_dff1 RESET_B \
 	$(foreach k,0 1 2 3 4,tie_load_$(k) A)'
 
 define expect_patch_failure
-	@$(PATCH_CASE_LAYOUT) --def $(PATCH_CASES)/$(1).def --spares $(PATCH_CASES)/$(1).csv $(2)
+	@$(PATCH_CASE_LAYOUT) --def $(METAL_PATCH_CASES)/$(1).def --spares $(METAL_PATCH_CASES)/$(1).csv $(2)
 	@if $(call PATCH_CASE_RUN,$(1),$(3)); then echo "FAIL: $(1) passed"; exit 1; fi
-	@grep -qF "$(strip $(4))" $(PATCH_CASES)/$(1).log || { echo "FAIL: $(1) failed without its message"; tail -3 $(PATCH_CASES)/$(1).log; exit 1; }
-	@echo "ok: $(1) rejected: $$(grep -hF "$(strip $(4))" $(PATCH_CASES)/$(1).log | head -1)"
+	@grep -qF "$(strip $(4))" $(METAL_PATCH_CASES)/$(1).log || { echo "FAIL: $(1) failed without its message"; tail -3 $(METAL_PATCH_CASES)/$(1).log; exit 1; }
+	@echo "ok: $(1) rejected: $$(grep -hF "$(strip $(4))" $(METAL_PATCH_CASES)/$(1).log | head -1)"
 endef
 
 .PHONY: metal-patch-cases
 
 metal-patch-cases:
-	@rm -rf $(PATCH_CASES) && mkdir -p $(PATCH_CASES)
+	@rm -rf $(METAL_PATCH_CASES) && mkdir -p $(METAL_PATCH_CASES)
 
 	@# good case
-	$(PATCH_CASE_LAYOUT) --def $(PATCH_CASES)/good.def --spares $(PATCH_CASES)/good.csv
+	$(PATCH_CASE_LAYOUT) --def $(METAL_PATCH_CASES)/good.def --spares $(METAL_PATCH_CASES)/good.csv
 	$(call PATCH_CASE_RUN,good,$(PATCH_CASE_DIR)/cuts.txt)
-	@while IFS= read -r line; do grep -qxF -- "$$line" $(PATCH_CASES)/good.txt \
+	@while IFS= read -r line; do grep -qxF -- "$$line" $(METAL_PATCH_CASES)/good.txt \
 		|| { echo "FAIL: good case, no line: $$line"; exit 1; }; done < $(PATCH_CASE_DIR)/good_report.txt
 	@echo "ok: good case gives the $$(grep -c '' $(PATCH_CASE_DIR)/good_report.txt) listed report lines"
 
 	@# Metal5 on the tie net of the near plain island's flip-flops
-	$(PATCH_CASE_LAYOUT) --def $(PATCH_CASES)/held_tie.def --spares $(PATCH_CASES)/held_tie.csv \
+	$(PATCH_CASE_LAYOUT) --def $(METAL_PATCH_CASES)/held_tie.def --spares $(METAL_PATCH_CASES)/held_tie.csv \
 		--with 'route spare_i007_tie_lo0 Metal5'
 	$(call PATCH_CASE_RUN,held_tie,$(PATCH_CASE_DIR)/cuts.txt)
-	@grep -q "^tagger island i008:" $(PATCH_CASES)/held_tie.txt || { echo "FAIL: held tie net not passed over"; exit 1; }
-	@echo "ok: held tie net passed over: $$(grep '^tagger island' $(PATCH_CASES)/held_tie.txt)"
+	@grep -q "^tagger island i008:" $(METAL_PATCH_CASES)/held_tie.txt || { echo "FAIL: held tie net not passed over"; exit 1; }
+	@echo "ok: held tie net passed over: $$(grep '^tagger island' $(METAL_PATCH_CASES)/held_tie.txt)"
 
 	@# Metal5 on the tie-high of the island that takes copy a's address decode
-	$(PATCH_CASE_LAYOUT) --def $(PATCH_CASES)/held_high.def --spares $(PATCH_CASES)/held_high.csv \
+	$(PATCH_CASE_LAYOUT) --def $(METAL_PATCH_CASES)/held_high.def --spares $(METAL_PATCH_CASES)/held_high.csv \
 		--with 'route spare_i005a_tie_hi0 Metal5'
 	$(call PATCH_CASE_RUN,held_high,$(PATCH_CASE_DIR)/cuts.txt)
-	@grep -q "^spare_i005a_nand0,.*,fix13_a_dec_write," $(PATCH_CASES)/held_high_spares.csv \
-		&& ! grep -q "^spare_i005a_.*sg13g2_a22oi_1" $(PATCH_CASES)/held_high_spares.csv \
+	@grep -q "^spare_i005a_nand0,.*,fix13_a_dec_write," $(METAL_PATCH_CASES)/held_high_spares.csv \
+		&& ! grep -q "^spare_i005a_.*sg13g2_a22oi_1" $(METAL_PATCH_CASES)/held_high_spares.csv \
 		|| { echo "FAIL: held tie-high not passed over"; exit 1; }
-	@echo "ok: held tie-high passed over: $$(grep -h ',fix13_a_dec_address,' $(PATCH_CASES)/held_high_spares.csv | cut -d, -f1-5)"
+	@echo "ok: held tie-high passed over: $$(grep -h ',fix13_a_dec_address,' $(METAL_PATCH_CASES)/held_high_spares.csv | cut -d, -f1-5)"
 
 	@# a cut net missing from the layout
 	sed 's|^b address_0_low .*|b address_0_low u_sequencer.u_parser_tmr_b/_099_|' $(PATCH_CASE_DIR)/cuts.txt \
-		> $(PATCH_CASES)/missing_cut.txt
-	$(call expect_patch_failure,missing_cut,,$(PATCH_CASES)/missing_cut.txt,no net u_sequencer.u_parser_tmr_b/_099_ in)
+		> $(METAL_PATCH_CASES)/missing_cut.txt
+	$(call expect_patch_failure,missing_cut,,$(METAL_PATCH_CASES)/missing_cut.txt,no net u_sequencer.u_parser_tmr_b/_099_ in)
 
 	@# copy c islands without their MUX2 and inverters
 	$(call expect_patch_failure,band_short,--band-without c mux0 inv0 inv1,$(PATCH_CASE_DIR)/cuts.txt,\
