@@ -70,7 +70,7 @@ release13-masks``. The base-layer masks and Via4 to TopMetal1 are reused.
 Spares used
 ~~~~~~~~~~~
 
-The fix uses 94 spares in 28 islands. The hand-off's ``spare_map.csv`` gains two
+The fix uses 94 spares in 29 islands. The hand-off's ``spare_map.csv`` gains two
 columns: ``status`` (``free``, ``used`` or ``tie``) and, for a used spare, the net
 that its output drives (``fix13_<copy>_d<bit>`` for a counter bit's next state,
 ``fix13_clear_<copy>`` for a copy's clear, ``fix13_strobe_*`` for the tagger). Each

@@ -52,8 +52,7 @@ Each copy takes 29 to 31 spares in 8 to 10 islands of its own band, against the
 plan's 25 to 35 in six to nine. ``make release13-patch-equiv`` applies the patch's
 connections to the unrouted release 1.2 database and proves the result equivalent to
 a synthesis of the patched RTL (EQUIVALENT). The same job on a patch whose decode
-took the low address bit for the high one in all three copies reported
-NOT-EQUIVALENT. A patch with the event nets of error bits 0 and 1 swapped was
+read address bit 1 in place of bit 0 in all three copies reported NOT-EQUIVALENT. A patch with the event nets of error bits 0 and 1 swapped was
 reported equivalent, correctly: the clear is taken with a payload word, and the
 parser counts errors only with headers and stray words, so no packet error can fall
 in the clear's cycle.
