@@ -336,7 +336,7 @@ Sign-off
 
 The first whole run, with the same patch, measured the figures above and failed the
 mutant item before its ``tool:`` row was listed for the new configuration, and the
-record, which had no row yet. The release run in the working build, ``make
+record, which had no row yet. The second whole run in the working build, ``make
 release13-signoff SIGNOFF_ARGS=--record``, took 24 minutes with the project's checks
 and wrote the figures to ``runs/signoff.csv``:
 
@@ -349,6 +349,19 @@ and wrote the figures to ``runs/signoff.csv``:
                       (0 others proved equivalent) [open: tool: ...]
    N/A   rebuilt levels faults record
    SIGNOFF OPEN ranging_modem_metal (not signed off): 29 passed; open: mutants
+
+The release run followed in a clean checkout of commit f909b1a beside the lock, with
+build/ empty: ``make release10-check release11-check release12-check
+release13-signoff release13-handoff release13-check``, 36 minutes in all, while a CI
+run shared the machine. Releases 1.0, 1.1 and 1.2 came out equal to their records,
+the release 1.3 DEF and GDS equal to the working build's (``runs/release-1.3.sha256``),
+and the sign-off gave the same figures, with the record compared:
+
+.. code-block:: text
+
+   PASS  ... goals record  (30 checks)
+   OPEN  mutants      fail all: 80 % (at least 85), 24 of 30 caught [open: tool: ...]
+   SIGNOFF OPEN ranging_modem_metal (not signed off): 30 passed; open: mutants
 
 The hand-off (``make release13-handoff``) wrote and read back every view of release
 1.2 from the release 1.3 layout, with the marked spare map, the mask change list and
