@@ -414,6 +414,19 @@ What failed on the way
 - The chain-length check compared the wrong column and failed on the right
   lengths once; it was corrected before the release run.
 
+Open
+----
+
+The setup target of 0.02 ns against release 1.2 is missed in both modes, and the
+cause is the place of the gate, not the spares' distance alone: any gate at the end
+of the counters' next-state logic costs 0.3 ns or more on paths that had 0.86 ns, and
+in ``shift`` the crossing bound leaves the same paths 0.19 ns of room. A fix that meets
+it would take the clear through each counter register's scan multiplexer instead,
+with the copy's clear ORed into the scan enable and the scan input held at the
+event value while ``scan_en`` is low, so that the next-state paths stay as they are.
+That needs about 130 spares, a gated scan input on 48 chain links and 48 new
+``scan_en`` loads, and was not built for this release.
+
 Not checked
 -----------
 
