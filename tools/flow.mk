@@ -114,3 +114,7 @@ views-equiv:
 		elif grep -q "NOT-EQUIVALENT" equiv.log; then echo "views-equiv: $(VIEWS_EQUIV_NETLIST) is not equivalent to the RTL"; \
 		else echo "views-equiv: no proof for $(VIEWS_EQUIV_NETLIST) (exit $$status, see $(VIEWS_EQUIV_DIR)/equiv.log)"; fi; \
 		test $$status -eq 0
+
+# RELEASE 2.0
+# Synthesis with clock gates inferred from the registers' enables
+SYNTH_LOW_POWER_RUN = $(SYNTH) tools/synth_low_power.tcl
