@@ -36,3 +36,4 @@ include flow/release12.mk
 include flow/spare_checks.mk
 include flow/release13.mk
 include flow/release13_patch.mk
+include flow/release20.mk
