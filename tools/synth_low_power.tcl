@@ -64,7 +64,7 @@ set_input_delay 0 -clock clk_fabric [get_ports rst_fabric_n]
 
 # The copies keep only their own gate: an inferred one would hold an upset in a
 # register that keeps its value.
-set_clock_gating -cells sg13g2_slgcp_1 -min_bits $min_bits -except {*_tmr_?/*}
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits $min_bits -max_bits 8 -except {*_tmr_?/*}
 synthesize -stages $hints
 write_hints $hints
 
