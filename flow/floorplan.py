@@ -101,6 +101,10 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--tcl", required=True, help="plan for the layout hooks")
     parser.add_argument("--make", required=True, help="die and core for the flow")
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="a core of this size in um, as an earlier release's, instead of one sized from the area")
+    parser.add_argument("--tmr-fill", type=float, default=TMR_FILL,
+                        help="share of a band that copy cells may take")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -132,6 +136,10 @@ def main():
     core_needed = (cell_area + macro_area) / UTILIZATION
     width = max(least_width, math.sqrt(core_needed))
     height = max(least_height, core_needed / width, width / MAX_ASPECT)
+    if args.core:
+        width, height = args.core
+        if width < least_width - 1e-6 or height < least_height - 1e-6:
+            sys.exit(f"floorplan: core {width:.2f} x {height:.2f} is smaller than the macros need")
     width = snap_up(width, SITE_WIDTH)
     height = snap_up(height, ROW_HEIGHT)
     if max(width, height) / min(width, height) > MAX_ASPECT + 1e-6:
@@ -212,12 +220,12 @@ def main():
         low, high = zone["span"]
         available = int((high - low) // period)
         zone_width = zone["x"][1] - zone["x"][0]
-        periods = max(1, math.ceil(need / (TMR_FILL * band * zone_width)))
+        periods = max(1, math.ceil(need / (args.tmr_fill * band * zone_width)))
         if periods > available:
             sys.exit(f"floorplan: zone {name} needs {periods} periods of {period:.2f} um, has {available}")
         if name == "x3":
             periods = available
-            zone_width = min(zone_width, snap_up(need / (TMR_FILL * band * periods), SITE_WIDTH) + 20.0)
+            zone_width = min(zone_width, snap_up(need / (args.tmr_fill * band * periods), SITE_WIDTH) + 20.0)
         first_row = math.floor((zone["centre"] - periods * period / 2) / ROW_HEIGHT)
         first_row = max(first_row, math.ceil(low / ROW_HEIGHT))
         first_row = min(first_row, math.floor(high / ROW_HEIGHT) - periods * TMR_PERIOD_ROWS)

@@ -53,3 +53,114 @@ $(R20_NETLIST): $(R20_SYNTH)/inputs.sha256
 	@grep -h "SEQ-011\|FLOW-040" $(R20_SYNTH)/synth.log
 
 release20-synth: $(R20_NETLIST)
+
+# FLOORPLAN PLAN
+# The outline is release 1.3's, so the core keeps release 1.0's size. The loop
+# copies' comparators make them 15% larger, and the copies may take 53% of their
+# bands in place of 50%, which keeps the west zone in its 21 periods.
+R20_FLOW = $(R20)/flow
+R20_CORE = 1799.04 1542.24
+R20_TMR_FILL = 0.53
+
+$(R20_FLOW)/plan/plan.tcl: $(R20_NETLIST) flow/floorplan.py flow/release20.mk
+	@mkdir -p $(dir $@)
+	python3 flow/floorplan.py --netlist $(R20_NETLIST) $(foreach l,$(FLOORPLAN_LEFS),--lef $(l)) \
+		--core $(R20_CORE) --tmr-fill $(R20_TMR_FILL) \
+		--tcl $@ --make $(R20_FLOW)/plan/plan.mk | tee $(R20_FLOW)/plan/plan.txt
+
+# LAYOUT
+# The stock flow with the settings of flow/config_low_power.mk, stage by stage
+R20_RESULTS = $(R20_FLOW)/results/ihp-sg13g2/ranging_modem
+R20_BASE = $(R20_RESULTS)/base
+R20_LOGS = $(R20_FLOW)/logs/ihp-sg13g2/ranging_modem/base
+R20_REPORTS = $(R20_FLOW)/reports/ihp-sg13g2/ranging_modem/base
+ORFS20 = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config_low_power.mk) FLOW_BUILD=$(abspath $(R20_FLOW)) $(ORFS_TOOLS) \
+	-o $(abspath $(R20_BASE))/1_1_yosys_canonicalize.rtlil
+
+R20_FLOORPLAN_SETTINGS = $(FLOORPLAN_SETTINGS) flow/config_low_power.mk flow/scan_swap_gates.tcl
+
+$(R20_BASE)/1_2_yosys.v: $(R20_NETLIST)
+	@mkdir -p $(dir $@)
+	cmp -s $< $@ || cp $< $@
+
+R20_CONSTRAINTS = $(CONSTRAINTS) constraints/gates.tcl constraints/func_low_power.sdc constraints/shift_low_power.sdc
+
+$(R20_BASE)/1_2_yosys.sdc: $(R20_CONSTRAINTS)
+	@mkdir -p $(dir $@)
+	@printf '%s\n' "# $$(cat $(R20_CONSTRAINTS) | sha256sum | cut -c1-16)" "source $(abspath constraints/func_low_power.sdc)" > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(R20_FLOW)/floorplan.sha256: FORCE $(R20_FLOW)/plan/plan.tcl
+	$(call digest,$@,$(filter-out $(FLOW_BUILD)/plan/plan.tcl,$(R20_FLOORPLAN_SETTINGS)) $(R20_FLOW)/plan/plan.tcl)
+
+$(R20_FLOW)/place.sha256: FORCE
+	$(call digest,$@,$(PLACE_SETTINGS))
+
+$(R20_FLOW)/cts.sha256: FORCE
+	$(call digest,$@,$(CTS_SETTINGS))
+
+$(R20_FLOW)/route.sha256: FORCE
+	$(call digest,$@,$(ROUTE_SETTINGS))
+
+$(R20_FLOW)/floorplan.done: $(R20_BASE)/1_2_yosys.v $(R20_BASE)/1_2_yosys.sdc $(R20_FLOW)/floorplan.sha256
+	$(ORFS20) clean_floorplan clean_place
+	$(ORFS20) synth
+	$(ORFS20) floorplan
+	@if grep -E '^\[WARNING STA-[0-9]+\].*(not found|does nothing)' $(R20_LOGS)/2_1_floorplan.log; then \
+		echo "constraints name objects that do not exist after the scan swap"; exit 1; fi
+	touch $@
+
+$(R20_FLOW)/place.done: $(R20_FLOW)/floorplan.done $(R20_FLOW)/place.sha256
+	$(ORFS20) clean_place
+	$(ORFS20) place
+	touch $@
+
+$(R20_FLOW)/cts.done: $(R20_FLOW)/place.done $(R20_FLOW)/cts.sha256
+	$(ORFS20) clean_cts
+	$(ORFS20) cts
+	touch $@
+
+$(R20_FLOW)/grt.done: $(R20_FLOW)/cts.done $(R20_FLOW)/route.sha256
+	$(ORFS20) clean_route
+	rm -f $(R20_REPORTS)/congestion*.rpt
+	$(ORFS20) grt
+	touch $@
+
+$(R20_FLOW)/route.done: $(R20_FLOW)/grt.done
+	$(ORFS20) route
+	touch $@
+
+$(R20_FLOW)/final.done: $(R20_FLOW)/route.done
+	$(ORFS20) finish
+	touch $@
+
+.PHONY: release20-floorplan release20-place release20-cts release20-grt release20-route release20-final
+release20-floorplan: $(R20_FLOW)/floorplan.done
+release20-place: $(R20_FLOW)/place.done
+release20-cts: $(R20_FLOW)/cts.done
+release20-grt: $(R20_FLOW)/grt.done
+release20-route: $(R20_FLOW)/route.done
+release20-final: $(R20_FLOW)/final.done
+
+# ECO STAGE
+# The routed database is repaired as release 1.0's is, with release 2.0's settings
+R20_ECO_ORFS = $(ORFS20) FLOW_VARIANT=eco $(if $(NUM_CORES),NUM_CORES=$(NUM_CORES))
+R20_FINAL = $(R20_RESULTS)/eco
+
+$(R20_FLOW)/eco.sha256: FORCE
+	$(call digest,$@,$(ECO_SETTINGS))
+
+$(R20_FLOW)/eco.done: $(R20_FLOW)/final.done $(R20_FLOW)/eco.sha256
+	@rm -rf $(R20_FINAL) $(R20_FLOW)/logs/ihp-sg13g2/ranging_modem/eco $(R20_FLOW)/reports/ihp-sg13g2/ranging_modem/eco \
+		$(R20_FLOW)/objects/ihp-sg13g2/ranging_modem/eco
+	ECO_INPUT=$(abspath $(R20_BASE))/6_final.odb ECO_ROUNDS=$(ECO_ROUNDS) ECO_HOLD_ARGS="$(ECO_HOLD_ARGS)" $(R20_ECO_ORFS) \
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(R20_FINAL)/6_1_fill.sdc $(R20_FINAL)/6_final.sdc
+	$(R20_ECO_ORFS) do-6_report do-gds
+	@for view in odb def gds v spef sdc; do test -s $(R20_FINAL)/6_final.$$view \
+		|| { echo "eco: no 6_final.$$view"; exit 1; }; done
+	touch $@
+
+.PHONY: release20-layout
+release20-layout: $(R20_FLOW)/eco.done

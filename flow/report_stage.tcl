@@ -11,7 +11,7 @@ foreach macro $macros {
 }
 read_db $::env(DB)
 set ::clock_tree_built 1
-read_sdc [file dirname [info script]]/../constraints/func.sdc
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "[file dirname [info script]]/../constraints/func.sdc"}]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 if {$::env(PARASITICS) eq "spef"} {

@@ -16,11 +16,11 @@ gds = "$release/flow/results/ihp-sg13g2/ranging_modem/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func_low_power.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift_low_power.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,10 @@
+# Release 2.0: the settings of release 1.0, with the changes below
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# FLOORPLAN
+# Every clock gate takes scan_en as its test enable once the flip-flops are swapped
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap_gates.tcl
+
+# The clock gates' enables that a FIFO word reaches are crossing ends
+export SDC_FILE = $(PROJECT_DIR)/constraints/func_low_power.sdc
+export FLOW_SDC = $(SDC_FILE)
