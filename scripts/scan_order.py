@@ -176,6 +176,9 @@ class Netlist:
             cell = self.cell(source)
             if not (BUFFER.match(cell) or INVERTER.match(cell) or CLOCK_GATE.match(cell)):
                 return ""
+            if CLOCK_GATE.match(cell) and self.shift.test_enable(source) != "scan_en":
+                raise Failure(f"clock gate {source} above {inst} does not open while shifting: "
+                              f"test enable {self.shift.test_enable(source)}, not scan_en")
             net = self.pin_net.get((source, "CLK" if CLOCK_GATE.match(cell) else "A"))
         return ""
 

@@ -19,6 +19,7 @@ FLOP = re.compile(r"sg13g2_sdf")
 INVERTER = re.compile(r"sg13g2_inv_")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 TIE = re.compile(r"sg13g2_tie(lo|hi)$")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_")
 
 # The flops' Q gets a delay in the run-time copy of the cell models, because with
 # zero-delay clock buffers a flop can otherwise see its neighbour's new Q in the
@@ -191,6 +192,71 @@ class Netlist:
         return found
 
 
+def clock_path(netlist, net, known):
+    # Clock gates from a clock net up to its port, nearest first, with the port,
+    # or no port and the cell where the path leaves buffers, inverters and gates
+    steps = []
+    while True:
+        if net in known:
+            gates, port, stop = known[net]
+            break
+        if net is None or len(steps) > 256:
+            gates, port, stop = (), None, "an open or looped net"
+            break
+        if netlist.ports.get(net) == "input":
+            gates, port, stop = (), net, None
+            break
+        if net not in netlist.driver:
+            gates, port, stop = (), None, f"undriven net {net}"
+            break
+        name, _ = netlist.driver[net]
+        if netlist.stage(name) is not None:
+            steps.append((net, None))
+            net = netlist.pin(name, "A")
+        elif CLOCK_GATE.match(netlist.master(name)):
+            steps.append((net, name))
+            net = netlist.pin(name, "CLK")
+        else:
+            gates, port, stop = (), None, f"{netlist.master(name)} {name}"
+            break
+    for step, gate in reversed(steps):
+        if gate:
+            gates = (gate, *gates)
+        known[step] = (gates, port, stop)
+    return gates, port, stop
+
+
+def closed_gates(netlist, flops):
+    # Every clock gate above the chained flip-flops must be opened by scan_en, or
+    # the flip-flops behind it hold their value while shifting. Returns the number
+    # of faults.
+    known = {}
+    behind = defaultdict(list)
+    untraced = defaultdict(list)
+    for flop in sorted(flops):
+        gates, port, stop = clock_path(netlist, netlist.pin(flop, "CLK"), known)
+        if port is None:
+            untraced[stop].append(flop)
+        for gate in gates:
+            behind[gate].append(flop)
+    faults = 0
+    for stop, names in sorted(untraced.items()):
+        print(f"clock of {len(names)} flip-flops, e.g. {names[0]}, does not come from a port through buffers, "
+              f"inverters and clock gates: it stops at {stop}")
+        faults += 1
+    opened = 0
+    for gate, names in sorted(behind.items()):
+        source = netlist.shift.test_enable(gate)
+        if source == "scan_en":
+            opened += 1
+            continue
+        print(f"clock gate {gate}: test enable {source}, not scan_en, so {len(names)} flip-flops behind it "
+              f"would not shift, e.g. {names[0]}")
+        faults += 1
+    print(f"{len(behind)} clock gates on the clocks of the chains, {opened} opened by scan_en")
+    return faults
+
+
 def chain_tail(netlist, chain):
     # scan_out[k] = AND(last flop Q, scan_en), behind a buffer
     port = f"scan_out[{chain}]"
@@ -326,6 +392,7 @@ def main():
     print(f"{len(chained)} of {len(flops)} scan flip-flops on the chains ({time.time() - start:.1f} s to trace)")
     if loose:
         raise Failure(f"{len(loose)} scan flip-flops are on no chain, e.g. {loose[0]}")
+    clock_faults = closed_gates(netlist, chained)
 
     # SIMULATION
     cycles = max(len(order) for order, _ in chains) + MARGIN
@@ -369,8 +436,11 @@ def main():
             faults += 1
         else:
             print(f"chain {chain}: pattern out after exactly {length} cycles, {cycles - length} bits checked")
+    if clock_faults:
+        print(f"scan_shift: FAIL, {clock_faults} clock faults: flip-flops whose clock does not pass while shifting")
     if faults:
         print(f"scan_shift: {faults} chains failed")
+    if faults or clock_faults:
         return 1
     print(f"scan_shift: all {CHAINS} chains shift")
     return 0

@@ -5,6 +5,9 @@ MUX2 that selects the scan link while scan_en is high. While shifting, scan_en
 and test_mode are high and the tie cells hold their levels. A gate of the kit
 whose other inputs are then constant passes the traced input like a buffer or
 an inverter, and the chain goes on through it.
+
+A clock gate passes the clock of its registers while shifting only if its test
+enable (SCE) comes from scan_en.
 """
 
 import re
@@ -43,6 +46,7 @@ class ShiftGates:
         self.master = master
         self.pins = pins
         self.values = {}
+        self.enables = {}
 
     def constant(self, net):
         if net in self.values:
@@ -111,3 +115,41 @@ class ShiftGates:
         if len(senses) != 1:
             return None
         return senses.pop()
+
+    def test_enable(self, inst):
+        """Source of a clock gate's test enable: "scan_en" when that port drives
+        it through buffers and an even number of inverters, else a short
+        description such as "tied low"."""
+        if inst in self.enables:
+            return self.enables[inst]
+        net = self.pins(inst).get("SCE")
+        found = "no test enable" if net is None else None
+        inverted = False
+        seen = set()
+        while found is None:
+            if net in seen:
+                found = f"a loop at {net}"
+                break
+            seen.add(net)
+            source = self.driver(net)
+            if source is None:
+                found = f"undriven net {net}"
+            elif source[0] == "PIN":
+                found = "scan_en" if source[1] == "scan_en" and not inverted else \
+                    f"port {source[1]}{' inverted' if inverted else ''}"
+            elif source[0] == "CONST":
+                found = "tied high" if bool(source[1]) != inverted else "tied low"
+            else:
+                cell, pin = source
+                master = self.master(cell)
+                if master in TIES:
+                    found = "tied high" if (pin == TIES[master][0] and TIES[master][1]) != inverted else "tied low"
+                elif BUFFER.match(master) or INVERTER.match(master):
+                    inverted ^= bool(INVERTER.match(master))
+                    net = self.pins(cell).get("A")
+                    if net is None:
+                        found = f"unconnected input of {cell}"
+                else:
+                    found = f"{master} {cell}"
+        self.enables[inst] = found
+        return found
