@@ -8,3 +8,10 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap_gates.tcl
 # The clock gates' enables that a FIFO word reaches are crossing ends
 export SDC_FILE = $(PROJECT_DIR)/constraints/func_low_power.sdc
 export FLOW_SDC = $(SDC_FILE)
+
+# CLOCK TREE
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts_low_power.tcl
+
+# PLACEMENT
+# Every pin where release 1.3 has it
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins_release13.tcl

@@ -68,6 +68,15 @@ $(R20_FLOW)/plan/plan.tcl: $(R20_NETLIST) flow/floorplan.py flow/release20.mk
 		--core $(R20_CORE) --tmr-fill $(R20_TMR_FILL) \
 		--tcl $@ --make $(R20_FLOW)/plan/plan.mk | tee $(R20_FLOW)/plan/plan.txt
 
+# PINS
+# The chip floorplan takes the block unchanged, so every pin is placed where the
+# routed release 1.3 DEF has it. The committed placement is written again by
+# this target.
+.PHONY: release20-pins
+release20-pins: $(R13)/layout.done
+	python3 scripts/pin_places.py --def $(R13_RESULTS)/metal/6_final.def --out flow/pins_release13.tcl \
+		--note "the routed release 1.3 DEF (runs/011-release-1.3)"
+
 # LAYOUT
 # The stock flow with the settings of flow/config_low_power.mk, stage by stage
 R20_RESULTS = $(R20_FLOW)/results/ihp-sg13g2/ranging_modem
@@ -95,10 +104,10 @@ $(R20_FLOW)/floorplan.sha256: FORCE $(R20_FLOW)/plan/plan.tcl
 	$(call digest,$@,$(filter-out $(FLOW_BUILD)/plan/plan.tcl,$(R20_FLOORPLAN_SETTINGS)) $(R20_FLOW)/plan/plan.tcl)
 
 $(R20_FLOW)/place.sha256: FORCE
-	$(call digest,$@,$(PLACE_SETTINGS))
+	$(call digest,$@,$(PLACE_SETTINGS) flow/pins_release13.tcl)
 
 $(R20_FLOW)/cts.sha256: FORCE
-	$(call digest,$@,$(CTS_SETTINGS))
+	$(call digest,$@,$(CTS_SETTINGS) flow/post_cts_low_power.tcl)
 
 $(R20_FLOW)/route.sha256: FORCE
 	$(call digest,$@,$(ROUTE_SETTINGS))
