@@ -566,6 +566,69 @@ three free, two for C, three free (15 rows, 56.7 um). Bands of different copies 
 at least three rows (11.34 um) apart, above the 10 um required
 between copies.
 
+Clock gates of the copies (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.0 the flops of each copy are on gated clocks of their own, to save the
+clock power of copies that reload an unchanged value in almost every cycle. The state
+of a copy is split in bit order into banks of at most eight registers, so that a gate
+drives its bank without a buffer level between. Each bank has its own ``clock_gate``
+(``g_bank[i].u_bank_gate``). Its enable ``bank_load[i]`` is asserted when the bank's
+part of the next state differs from its state, from a comparator inside the copy, and
+its test enable is ``scan_en``, as on the unit gates. A bank therefore loads in exactly
+those cycles in which a load changes one of its bits, and the copy holds the values of
+the ungated release 1.3 copy in every cycle. An upset bit differs from the value
+computed from the vote, so it opens its bank's gate and is reloaded at the next edge
+as before.
+
+The comparators, gates, enables and gated clocks of a copy are never shared with
+another copy. They sit in the copy's band and count in its cone for the spacing between
+copies. An upset in a gate's latch costs that bank at most one missed load. The other
+two copies outvote it for that cycle, and the next cycle's compare sees the difference
+and loads. A latch that opens when it should not reloads an unchanged value.
+
+We checked every copy register for a next state taken from the copy's own flops
+rather than from the vote, since such a register would keep an upset until its next
+write and its gate would not reload it. There is none. The own flops (``state_q``, or
+``state`` in ``track_loop_copy``) reach the next-state logic only as one input of the
+voter, and the default of every next-state field is the voted field. The comparators
+are the only other readers of the own flops. This was found by reading the four
+modules. Each patched module is proved equal to release 1.3's, with its gates taken as
+enables, from any register state (``make release20-copy-proofs``), so the gates keep no
+upset longer than the ungated copies do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Bits per copy
+     - Banks
+     - Next state from
+     - Bits that hold their own value
+   * - ``config_copy``
+     - 49 (run, last slot, threshold, loop word, two status counters)
+     - 7
+     - Vote, write decode of the same copy's parser, write data, packet errors, dropped tags
+     - None
+   * - ``parser_copy``
+     - 18 (phase, resync, packet type, address, word count)
+     - 3
+     - Vote, inbound word, table handshake, fabric reset
+     - None
+   * - ``sequencer_state_copy``
+     - 54 (slot, timer and search phases, armed, tracked, cancel, slot index, guard
+       timer, sample count)
+     - 7
+     - Vote, run and last slot of the same copy's configuration, table and unit
+       handshakes
+     - None
+   * - ``track_loop_copy``
+     - 136 (mode, update step, lock count, carrier integrator, code correction,
+       carrier and code steps)
+     - 17
+     - Vote, loop events, discriminator outputs, link table words
+     - None
+
 Clocks, resets and scan
 -----------------------
 
