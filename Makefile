@@ -37,3 +37,6 @@ include flow/spare_checks.mk
 include flow/release13.mk
 include flow/release13_patch.mk
 include flow/release20.mk
+include flow/release20_proofs.mk
+include flow/release20_checks.mk
+include flow/power.mk
