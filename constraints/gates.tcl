@@ -31,7 +31,9 @@ proc gate_crossing_ends {from to} {
 foreach {from to} {clk_fabric clk_core clk_core clk_fabric} {
   set gate_ends [gate_crossing_ends $from $to]
   if {[llength $gate_ends]} {
+    # One core period, as for the copies' own crossing ends
     set_max_delay 7.52 -ignore_clock_latency -from [get_clocks $from] -to $gate_ends
+    # No hold relation between asynchronous clocks
     set_false_path -hold -from [get_clocks $from] -to $gate_ends
   }
 }
