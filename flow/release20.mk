@@ -107,7 +107,7 @@ $(R20_FLOW)/place.sha256: FORCE
 	$(call digest,$@,$(PLACE_SETTINGS) flow/pins_release13.tcl)
 
 $(R20_FLOW)/cts.sha256: FORCE
-	$(call digest,$@,$(CTS_SETTINGS) flow/post_cts_low_power.tcl)
+	$(call digest,$@,$(CTS_SETTINGS) flow/post_cts_low_power.tcl flow/config_low_power.mk)
 
 $(R20_FLOW)/route.sha256: FORCE
 	$(call digest,$@,$(ROUTE_SETTINGS))
