@@ -62,6 +62,10 @@ R20_FLOW = $(R20)/flow
 R20_CORE = 1799.04 1542.24
 R20_TMR_FILL = 0.53
 
+# Synthesized cells, spare islands and SRAMs over the core: 51.2% in the
+# specification's derivation (section Floorplan), held to within a point
+R20_START_UTILIZATION = 0.505 0.52
+
 $(R20_FLOW)/plan/plan.tcl: $(R20_NETLIST) flow/floorplan.py flow/release20.mk
 	@mkdir -p $(dir $@)
 	python3 flow/floorplan.py --netlist $(R20_NETLIST) $(foreach l,$(FLOORPLAN_LEFS),--lef $(l)) \
@@ -113,6 +117,8 @@ $(R20_FLOW)/route.sha256: FORCE
 	$(call digest,$@,$(ROUTE_SETTINGS))
 
 $(R20_FLOW)/floorplan.done: $(R20_BASE)/1_2_yosys.v $(R20_BASE)/1_2_yosys.sdc $(R20_FLOW)/floorplan.sha256
+	python3 scripts/start_utilization.py --plan $(R20_FLOW)/plan/plan.txt --islands $(R20_SPARE_OUT)/islands.txt \
+		--window $(R20_START_UTILIZATION)
 	$(ORFS20) clean_floorplan clean_place
 	$(ORFS20) synth
 	$(ORFS20) floorplan
@@ -173,3 +179,19 @@ $(R20_FLOW)/eco.done: $(R20_FLOW)/final.done $(R20_FLOW)/eco.sha256
 
 .PHONY: release20-layout
 release20-layout: $(R20_FLOW)/eco.done
+
+# The starting utilization within its window passes; outside it, and a plan
+# report cut short, must fail
+START_UTILIZATION_CASES = tests/cases/start_utilization
+START_UTILIZATION_RUN = python3 scripts/start_utilization.py --islands $(START_UTILIZATION_CASES)/islands.txt
+
+.PHONY: start-utilization-cases
+start-utilization-cases:
+	@mkdir -p build/start-utilization-cases
+	$(START_UTILIZATION_RUN) --plan $(START_UTILIZATION_CASES)/plan.txt --window 0.50 0.52
+	@for bad in "plan.txt 0.47 0.49:outside 47.0 to 49.0%" "plan_cut.txt 0.50 0.52:has no line matching"; do \
+		set -- $${bad%%:*}; message=$${bad#*:}; \
+		if $(START_UTILIZATION_RUN) --plan $(START_UTILIZATION_CASES)/$$1 --window $$2 $$3 > build/start-utilization-cases/$$1.log 2>&1; then \
+			echo "FAIL: $$1 in $$2 to $$3 passed"; exit 1; fi; \
+		grep -q "$$message" build/start-utilization-cases/$$1.log || { echo "FAIL: $$1: no message"; exit 1; }; \
+		echo "ok: $$1 in $$2 to $$3 rejected: $$(cat build/start-utilization-cases/$$1.log)"; done
