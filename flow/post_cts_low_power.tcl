@@ -18,11 +18,12 @@ foreach port {clk_core clk_fabric} {
 
 # LEAF BUFFERS
 # A leaf drives at most eight clock pins, mostly within a few rows. Where its
-# pins span 80 um or less, a buf_2 (or a buf_4 for a buf_8) drives them within
-# the clock slew limit at about half the internal power, and the arrival at its
-# registers moves by a few picoseconds.
+# pins span 120 um or less, the next smaller buffer drives them within the clock
+# slew limit at about half the internal power, and the arrival at its registers
+# moves by a few picoseconds.
 set db [ord::get_db]
-set smaller [dict create sg13g2_buf_4 [$db findMaster sg13g2_buf_2] sg13g2_buf_8 [$db findMaster sg13g2_buf_4]]
+set smaller [dict create sg13g2_buf_4 [$db findMaster sg13g2_buf_2] sg13g2_buf_8 [$db findMaster sg13g2_buf_4] \
+  sg13g2_buf_16 [$db findMaster sg13g2_buf_8]]
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [[[$inst findITerm X] getNet] getTermBBox]
-  if {[$box dx] + [$box dy] <= 80 * [$block getDbUnitsPerMicron]} {
+  if {[$box dx] + [$box dy] <= 120 * [$block getDbUnitsPerMicron]} {
     $inst swapMaster [dict get $smaller $master]
     incr swapped
   }
