@@ -66,6 +66,16 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def read_settings(path):
+    # A settings file with the files that it includes beside itself, each in its
+    # place; an include that names a build folder is left out
+    lines = []
+    for line in Path(path).read_text().splitlines():
+        found = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)\s*$", line)
+        lines.append(read_settings(Path(path).parent / found.group(1)) if found else line)
+    return "\n".join(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
@@ -173,7 +183,7 @@ def main():
             faults.append(f"pin {name} lies west of the frame corridor")
 
     # LAYERS
-    settings = Path(args.config).read_text()
+    settings = read_settings(args.config)
     layer = dict(re.findall(r"export (MIN_ROUTING_LAYER|MAX_ROUTING_LAYER)\s*=\s*(\S+)", settings))
     if layer.get("MAX_ROUTING_LAYER") != SIGNAL_LAYERS[-1] or layer.get("MIN_ROUTING_LAYER") not in SIGNAL_LAYERS:
         faults.append(f"signal layers {layer.get('MIN_ROUTING_LAYER')} to {layer.get('MAX_ROUTING_LAYER')}, "

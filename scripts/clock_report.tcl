@@ -60,10 +60,34 @@ if {[catch {
       lappend macro_pins [get_pins "[$inst getName]/A_CLK"]
     }
   }
+  # PORT REGISTERS
+  # With PORT_REGISTERS (port patterns), the registers that those input ports
+  # reach, or that reach those output ports, through logic alone
+  set port_patterns [expr {[info exists ::env(PORT_REGISTERS)] ? $::env(PORT_REGISTERS) : ""}]
+  set at_ports {}
+  if {$port_patterns ne ""} {
+    set inputs [get_ports -quiet -filter "direction == input" $port_patterns]
+    set outputs [get_ports -quiet -filter "direction == output" $port_patterns]
+    if {![llength $inputs] && ![llength $outputs]} {
+      error "PORT_REGISTERS ($port_patterns) matches no port"
+    }
+    set ends {}
+    if {[llength $inputs]} {
+      set ends [get_fanout -from $inputs -endpoints_only -flat]
+    }
+    if {[llength $outputs]} {
+      set ends [concat $ends [get_fanin -to $outputs -startpoints_only -flat]]
+    }
+    foreach pin $ends {
+      dict set at_ports [file dirname [string map {\\ ""} [get_full_name $pin]]] 1
+    }
+  }
+
   set failures 0
   foreach clock [all_clocks] {
     set name [get_name $clock]
     set times {}
+    set port_times {}
     set missing 0
     foreach pin [all_registers -clock $name -clock_pins] {
       set arrival [get_property $pin arrival_max_rise]
@@ -72,6 +96,9 @@ if {[catch {
         continue
       }
       lappend times $arrival
+      if {[dict exists $at_ports [file dirname [string map {\\ ""} [get_full_name $pin]]]]} {
+        lappend port_times $arrival
+      }
     }
     if {![llength $times]} {
       puts $out "$name: no registers with a clock arrival"
@@ -82,6 +109,15 @@ if {[catch {
     lassign [stats $times] low high mean
     puts $out [format "%-10s registers %5d  latency min %.3f  max %.3f  mean %.3f ns  spread %.3f ns" \
       $name [llength $times] $low $high $mean [expr {$high - $low}]]
+    if {$port_patterns ne "" && [llength $port_times]} {
+      lassign [stats $port_times] low high port_mean
+      puts $out [format "%-10s port registers %5d  latency min %.3f  max %.3f  mean %.3f ns  spread %.3f ns" \
+        $name [llength $port_times] $low $high $port_mean [expr {$high - $low}]]
+    } elseif {$port_patterns ne ""} {
+      puts $out "$name: no port registers"
+      puts "clock_report: $name has no registers on the ports $port_patterns"
+      incr failures
+    }
     if {$missing} {
       puts $out "$name: $missing register clock pins without an arrival"
       puts "clock_report: $name has $missing register clock pins without an arrival"

@@ -11,6 +11,8 @@ import time
 import tomllib
 from pathlib import Path
 
+from copy_gate_proof import GATE_CELL, Failure as GateFailure, gate_as_enable
+
 
 class Failure(Exception):
     pass
@@ -20,13 +22,16 @@ class Failure(Exception):
 # Values that the RTL leaves unknown become 0 on both sides, and every register
 # starts at 0, which is also the value that each of them takes in reset. Each
 # side is elaborated in a process of its own, so that an unchanged unit gives
-# the same text on both sides.
+# the same text on both sides. The clock gate cell has no function in the
+# library, so it is read as a black box and then taken as an enable.
 READ_SIDE = """read_liberty -ignore_miss_func {liberty}
+read_liberty -lib -ignore_redef {liberty}
 read_slang -j 1 --top {unit} -I {side}/rtl {files}
 hierarchy -top {unit}
 proc
 memory
 flatten
+delete =A:blackbox
 delete t:$scopeinfo
 setundef -zero
 opt_clean
@@ -162,6 +167,13 @@ def prove(proof, arguments):
             return "UNDECIDED", f"the {side} unit was not read within {seconds:.0f} s", time.time() - start
         if status != 0 or not (work / f"{side}.il").is_file():
             raise Failure(f"the {side} unit was not read (see {work / (side + '.log')})")
+        text = (work / f"{side}.il").read_text()
+        if f"cell {GATE_CELL} " in text:
+            try:
+                text, _, _ = gate_as_enable(text, unit)
+            except GateFailure as error:
+                raise Failure(f"the {side} unit's clock gates: {error}")
+            (work / f"{side}.il").write_text(text)
     if (work / "gold.il").read_text() == (work / "gate.il").read_text():
         raise Failure(f"{patch.name} leaves {unit} unchanged")
     (work / "miter.ys").write_text(BUILD_MITER.format(unit=unit))

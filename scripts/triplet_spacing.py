@@ -12,6 +12,8 @@ import numpy as np
 COPY = re.compile(r"^(.*_tmr_)([abc])$")
 SINGLE_STAGE = re.compile(r"sg13g2_(buf|inv|dlygate)")
 SEQUENTIAL = re.compile(r"sg13g2_(s?df\w*|dl[hl]\w*|slgcp\w*)$")
+CLOCK_GATE = re.compile(r"sg13g2_slgcp\w*$")
+GATE_ENABLE = "GATE"                   # functional enable of a clock gate; SCE is its test enable
 NOT_TRACED = {"SCD", "SCE", "GATE"}    # scan path and scan enable: idle in operation
 # The scan enable's tree is idle in operation wherever it leads: a fix that ORs
 # scan_en into a copy's logic, so that the logic is constant while shifting,
@@ -196,6 +198,23 @@ class Netlist:
         master = self.master[cell]
         return bool(SEQUENTIAL.match(master)) or self.masters[master]["block"]
 
+    def clock_gate(self, cell):
+        return bool(CLOCK_GATE.match(self.master[cell]))
+
+    def clock_source(self, cell):
+        # The first cell on a register's clock that is not a buffer or inverter,
+        # and the buffers and inverters passed on the way
+        clocks = self.masters[self.master[cell]]["clocks"] | {"CLK"}
+        net = next((net for pin, net in self.inputs[cell] if pin in clocks), None)
+        passed = []
+        while net is not None and len(passed) < 64:
+            driver = self.driver.get(net)
+            if driver is None or not SINGLE_STAGE.match(self.master[driver]):
+                return driver, passed
+            passed.append(driver)
+            net = next((net for _, net in self.inputs[driver]), None)
+        return None, passed
+
     def traced(self, cell):
         # Input nets that carry data into a cell: clocks and scan pins left out
         clocks = self.masters[self.master[cell]]["clocks"]
@@ -242,12 +261,11 @@ def cones(netlist, copy_of, synthesized):
     # synthesized cells outside the copy, which are the copy's input ports.
     # Cells added by the layout carry no copy of their own and are crossed.
     reached = defaultdict(set)
-    for cell in netlist.master:
-        key = copy_of.get(cell)
-        if not key or not netlist.sequential(cell):
-            continue
-        pending = list(netlist.traced(cell))
+
+    def trace(key, nets):
+        pending = list(nets)
         seen = reached[key]
+        added = set()
         while pending:
             driver = netlist.driver.get(pending.pop())
             if driver is None or driver in seen or netlist.sequential(driver):
@@ -255,7 +273,37 @@ def cones(netlist, copy_of, synthesized):
             if driver in synthesized and copy_of.get(driver) != key:
                 continue
             seen.add(driver)
+            added.add(driver)
             pending.extend(netlist.traced(driver))
+        return added
+
+    copy_sequential = [cell for cell in netlist.master if copy_of.get(cell) and netlist.sequential(cell)]
+    for cell in copy_sequential:
+        trace(copy_of[cell], netlist.traced(cell))
+
+    # CLOCK GATES OF THE COPIES
+    # A gate inside a copy is the copy's own: the logic of its enable and the
+    # buffers of its gated clock are in the copy's cone. A clock from outside the
+    # copy (the core tree or a unit gate) is common to the copies, as an input is,
+    # and is not traced.
+    gates = defaultdict(lambda: {"gates": set(), "enable": set(), "clock": set()})
+    faults = []
+    for cell in copy_sequential:
+        key = copy_of[cell]
+        if netlist.clock_gate(cell):
+            gates[key]["gates"].add(cell)
+            gates[key]["enable"] |= trace(key, [net for pin, net in netlist.inputs[cell] if pin == GATE_ENABLE])
+    for cell in copy_sequential:
+        key = copy_of[cell]
+        source, passed = netlist.clock_source(cell)
+        if source is None or not netlist.clock_gate(source) or not copy_of.get(source):
+            continue
+        if copy_of[source] == key:
+            passed = [buffer for buffer in passed if buffer not in synthesized or copy_of.get(buffer) == key]
+            reached[key].update(passed)
+            gates[key]["clock"].update(passed)
+        elif copy_of[source][0] == key[0]:
+            faults.append((source, f"carries the gated clock of {key[0]}{copy_of[source][1]} into {key[0]}{key[1]}"))
 
     # Where an added cell takes its signals from: the first flip-flops, ports and
     # synthesized cells behind it, looking through added cells and through the
@@ -289,7 +337,6 @@ def cones(netlist, copy_of, synthesized):
         for cell in cells:
             owner[cell].add(key)
     members = defaultdict(set)
-    faults = []
     common = set()
     for cell, keys in owner.items():
         if cell in synthesized:
@@ -318,10 +365,9 @@ def cones(netlist, copy_of, synthesized):
                 faults.append((cell, f"joins the flip-flops of {names(flops)} ahead of {names(here)}"))
             else:
                 common.add(cell)
-    for cell in netlist.master:
-        if copy_of.get(cell) and netlist.sequential(cell):
-            members[copy_of[cell]].add(cell)
-    return members, faults, common
+    for cell in copy_sequential:
+        members[copy_of[cell]].add(cell)
+    return members, faults, common, gates
 
 
 def main():
@@ -344,7 +390,7 @@ def main():
     for cell in netlist.master:
         if cell not in boxes:
             raise Failure(f"{cell} of {arguments.final} is not in {arguments.def_file}")
-    members, joined, common = cones(netlist, copy_of, synthesized)
+    members, joined, common, gates = cones(netlist, copy_of, synthesized)
     for stem, copies in triplets.items():
         for letter, instance in copies.items():
             if not members[stem, letter]:
@@ -388,6 +434,20 @@ def main():
     lines.append("Smallest distance per triplet (um)")
     lines.extend(summary)
     lines.append(f"{'overall':<28} {overall[0]:8.2f}  ({overall[1]})")
+
+    # CLOCK GATES
+    # Listed where the copies have gates of their own
+    if gates:
+        lines.append("")
+        lines.append("Clock gates of the copies, each in its copy's cone with the logic that only its enable uses")
+        lines.append("and the buffers of its gated clock:")
+        lines.append(f"{'copy':<28} {'gates':>6} {'enable cells':>13} {'clock buffers':>14}")
+        for stem in sorted(triplets):
+            for letter in "abc":
+                found = gates.get((stem, letter))
+                if found:
+                    lines.append(f"{stem + letter:<28} {len(found['gates']):>6} {len(found['enable']):>13} "
+                                 f"{len(found['clock']):>14}")
 
     # CELLS TOO CLOSE
     lines.append("")

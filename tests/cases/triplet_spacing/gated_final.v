@@ -1,0 +1,35 @@
+module gated(clk, rst_n, scan_en, d, q);
+  input clk;
+  input rst_n;
+  input scan_en;
+  input d;
+  output [2:0] q;
+  wire \u_unit.u_keep_tmr_a/next ;
+  wire \u_unit.u_keep_tmr_a/load ;
+  wire \u_unit.u_keep_tmr_a/gated ;
+  wire clknet_a ;
+  wire \u_unit.u_keep_tmr_b/next ;
+  wire \u_unit.u_keep_tmr_b/load ;
+  wire \u_unit.u_keep_tmr_b/gated ;
+  wire clknet_b ;
+  wire \u_unit.u_keep_tmr_c/next ;
+  wire \u_unit.u_keep_tmr_c/load ;
+  wire \u_unit.u_keep_tmr_c/gated ;
+  wire clknet_c ;
+
+  sg13g2_inv_1 \u_unit.u_keep_tmr_a/_1_  (.A(d), .Y(\u_unit.u_keep_tmr_a/next ));
+  sg13g2_xor2_1 \u_unit.u_keep_tmr_a/_2_  (.A(\u_unit.u_keep_tmr_a/next ), .B(q[0]), .X(\u_unit.u_keep_tmr_a/load ));
+  sg13g2_slgcp_1 \u_unit.u_keep_tmr_a/u_gate.u_cell  (.CLK(clk), .GATE(\u_unit.u_keep_tmr_a/load ), .SCE(scan_en), .GCLK(\u_unit.u_keep_tmr_a/gated ));
+  sg13g2_buf_8 clkbuf_0_u_unit_u_keep_tmr_a_gated (.A(\u_unit.u_keep_tmr_a/gated ), .X(clknet_a));
+  sg13g2_dfrbpq_1 \u_unit.u_keep_tmr_a/q$_DFF_PN0_  (.CLK(clknet_a), .D(\u_unit.u_keep_tmr_a/next ), .Q(q[0]), .RESET_B(rst_n));
+  sg13g2_inv_1 \u_unit.u_keep_tmr_b/_1_  (.A(d), .Y(\u_unit.u_keep_tmr_b/next ));
+  sg13g2_xor2_1 \u_unit.u_keep_tmr_b/_2_  (.A(\u_unit.u_keep_tmr_b/next ), .B(q[1]), .X(\u_unit.u_keep_tmr_b/load ));
+  sg13g2_slgcp_1 \u_unit.u_keep_tmr_b/u_gate.u_cell  (.CLK(clk), .GATE(\u_unit.u_keep_tmr_b/load ), .SCE(scan_en), .GCLK(\u_unit.u_keep_tmr_b/gated ));
+  sg13g2_buf_8 clkbuf_0_u_unit_u_keep_tmr_b_gated (.A(\u_unit.u_keep_tmr_b/gated ), .X(clknet_b));
+  sg13g2_dfrbpq_1 \u_unit.u_keep_tmr_b/q$_DFF_PN0_  (.CLK(clknet_b), .D(\u_unit.u_keep_tmr_b/next ), .Q(q[1]), .RESET_B(rst_n));
+  sg13g2_inv_1 \u_unit.u_keep_tmr_c/_1_  (.A(d), .Y(\u_unit.u_keep_tmr_c/next ));
+  sg13g2_xor2_1 \u_unit.u_keep_tmr_c/_2_  (.A(\u_unit.u_keep_tmr_c/next ), .B(q[2]), .X(\u_unit.u_keep_tmr_c/load ));
+  sg13g2_slgcp_1 \u_unit.u_keep_tmr_c/u_gate.u_cell  (.CLK(clk), .GATE(\u_unit.u_keep_tmr_c/load ), .SCE(scan_en), .GCLK(\u_unit.u_keep_tmr_c/gated ));
+  sg13g2_buf_8 clkbuf_0_u_unit_u_keep_tmr_c_gated (.A(\u_unit.u_keep_tmr_c/gated ), .X(clknet_c));
+  sg13g2_dfrbpq_1 \u_unit.u_keep_tmr_c/q$_DFF_PN0_  (.CLK(clknet_c), .D(\u_unit.u_keep_tmr_c/next ), .Q(q[2]), .RESET_B(rst_n));
+endmodule
