@@ -63,12 +63,15 @@ def read_ends(path):
     return ends
 
 
-def widen(number, command, ends):
-    """An exception from a clock to register pins becomes one to the capturing clock,
-    where the pins are all the ends of paths between the two clocks."""
+TARGET = re.compile(r"-to\s+(\[list\s+(?:\[get_pins\s+\{[^}]*\}\]\s*)+\]|\[get_pins\s+\{[^}]*\}\])")
+SOURCE = re.compile(r"-from\s+\[get_clocks\s+\{?([^}\]\s]+)\}?\]")
+
+
+def exception(number, command, ends):
+    """Launch clock, end pins and capturing clocks of an exception from a clock to register pins."""
     word = command.split()[0]
-    source = re.search(r"-from\s+\[get_clocks\s+\{?([^}\]\s]+)\}?\]", command)
-    target = re.search(r"-to\s+(\[list\s+(?:\[get_pins\s+\{[^}]*\}\]\s*)+\]|\[get_pins\s+\{[^}]*\}\])", command)
+    source = SOURCE.search(command)
+    target = TARGET.search(command)
     if word not in EXCEPTIONS or not source or not target or "-through" in command:
         raise Failure(f"line {number}: {word} names objects inside the block and is not an "
                       f"exception from a clock to register pins: {command[:120]}")
@@ -84,22 +87,49 @@ def widen(number, command, ends):
     if len(captures) > 1:
         raise Failure(f"line {number}: the pins of {word} from {launch} are captured by "
                       f"{', '.join(sorted(captures))}")
-    capture = captures.pop()
+    return launch, pins, captures.pop()
+
+
+def widen(members, ends):
+    """Exceptions from a clock to register pins that differ only in their pins become one
+    to the capturing clock, where the pins are all the ends of paths between the two clocks."""
+    number, command, launch, capture = members[0][:4]
+    word = command.split()[0]
+    pins = set().union(*(member[4] for member in members))
     reached = {pin for pin, clocks in ends[launch].items() if capture in clocks}
     outside = sorted(reached - pins)
     if outside:
         raise Failure(f"line {number}: {len(outside)} paths from {launch} to {capture} end outside "
                       f"the pins of {word}, e.g. {outside[0]}, so the exception cannot be given by clock")
+    target = TARGET.search(command)
     rewritten = command[:target.start()] + f"-to [get_clocks {{{capture}}}]" + command[target.end():]
-    note = (f"# Crossing ends: {len(pins)} register pins of {capture}, given by clock because "
+    lines = ", ".join(str(member[0]) for member in members)
+    joined = f" of the {len(members)} exceptions on lines {lines}" if len(members) > 1 else ""
+    note = (f"# Crossing ends: {len(pins)} pins of {capture}{joined}, given by clock because "
             f"no other path runs from {launch} to {capture}")
     return note, rewritten
 
 
+def inner(command):
+    return INNER_OBJECTS.search(command) and not command.lstrip().startswith("#")
+
+
 def standalone(text, ends):
+    # Exceptions that differ only in their end pins and reach the same clock are
+    # widened together, written where the first of them stands
+    parsed = commands(text)
+    groups = defaultdict(list)
+    group_of = {}
+    for number, command in parsed:
+        if inner(command):
+            launch, pins, capture = exception(number, command, ends)
+            target = TARGET.search(command)
+            key = (command[:target.start()] + command[target.end():], capture)
+            groups[key].append((number, command, launch, capture, pins))
+            group_of[number] = groups[key]
     lines = []
     widened = 0
-    for number, command in commands(text):
+    for number, command in parsed:
         if command.startswith("# libraries:"):
             continue
         if command.startswith("set_driving_cell"):
@@ -107,10 +137,11 @@ def standalone(text, ends):
             command = re.sub(r"\s-library\s+\S+", "", command)
             lines.append(command)
             continue
-        if INNER_OBJECTS.search(command) and not command.lstrip().startswith("#"):
-            note, command = widen(number, command, ends)
-            lines.extend([note, command])
-            widened += 1
+        if inner(command):
+            members = group_of[number]
+            if members[0][0] == number:
+                lines.extend(widen(members, ends))
+                widened += 1
             continue
         lines.append(command)
     return "\n".join(lines) + "\n", widened
