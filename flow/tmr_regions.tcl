@@ -57,13 +57,14 @@ proc stops {inst} {
 }
 
 proc data_drivers {inst} {
-  # Drivers of the data and reset inputs: clocks and scan pins are idle in operation
+  # Drivers of the data and reset inputs, and of a copy's own clock gate's enable:
+  # clocks and scan pins are idle in operation
   set drivers {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
-    if {[[$iterm getMTerm] getName] in {CLK SCD SCE GATE} || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+    if {[[$iterm getMTerm] getName] in {CLK SCD SCE} || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
       continue
     }
     set driver NULL
