@@ -30,7 +30,10 @@ function:
 ci: model-check function mutant-proofs mutant-proof-cases views-abstract-cases place flow-checks flow-check-cases equiv flow-early \
 	release11-model release11-bench functional-patch-cases layout-digest-cases spare-island-cases spare-check-cases compare-paths-cases \
 	release13-model release13-bench release13-forced-rtl metal-patch-cases metal-diff-cases mask-change-cases marked-map-cases \
-	chain-length-cases own-check-cases listed-check-cases path-nets-cases
+	chain-length-cases own-check-cases listed-check-cases path-nets-cases \
+	release20-model release20-synth release20-synth-equiv release20-gate-check release20-copy-proofs copy-proof-cases gate-check-cases \
+	scan-gate-cases power-estimate-cases power-breakdown-cases spare-floorplan-cases start-utilization-cases release20-own-check-cases \
+	release20-mutant-proof-cases release20-sdc-cases
 include flow/release11.mk
 include flow/release12.mk
 include flow/spare_checks.mk
@@ -40,3 +43,7 @@ include flow/release20.mk
 include flow/release20_proofs.mk
 include flow/release20_checks.mk
 include flow/power.mk
+include flow/release20_spares.mk
+include flow/release20_handoff.mk
+include flow/release20_signoff.mk
+include flow/release20_docs.mk

@@ -195,3 +195,15 @@ start-utilization-cases:
 			echo "FAIL: $$1 in $$2 to $$3 passed"; exit 1; fi; \
 		grep -q "$$message" build/start-utilization-cases/$$1.log || { echo "FAIL: $$1: no message"; exit 1; }; \
 		echo "ok: $$1 in $$2 to $$3 rejected: $$(cat build/start-utilization-cases/$$1.log)"; done
+
+# EQUIVALENCE OF THE SYNTHESIS
+# The synthesized netlist, its gates included, against the patched RTL, with the
+# hints of the same run
+.PHONY: release20-synth-equiv
+release20-synth-equiv: $(R20_NETLIST)
+	$(MAKE) --no-print-directory views-equiv VIEWS_EQUIV_NETLIST=$(R20_NETLIST) VIEWS_EQUIV_DIR=$(R20)/synth-equiv \
+		VIEWS_RTL="$(R20_RTL)" VIEWS_STAGES=$(R20_HINTS)
+
+# The final views are the ECO stage's, and the hints come with the netlist
+$(R20_FINAL)/6_final.%: $(R20_FLOW)/eco.done ;
+$(R20_HINTS)/hints.lec: $(R20_NETLIST) ;
