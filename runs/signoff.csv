@@ -27,6 +27,20 @@ ranging_modem_eco,setup_slack_ns,0.361708
 ranging_modem_eco,synth_cells,49162
 ranging_modem_eco,timed_endpoints,28694
 ranging_modem_eco,wire_length_um,3.79005e+06
+ranging_modem_low_power,bench_search_cycles,9349
+ranging_modem_low_power,cell_area_um2,988868
+ranging_modem_low_power,core_area_um2,2.77455e+06
+ranging_modem_low_power,die_area_um2,2.92017e+06
+ranging_modem_low_power,excepted_endpoints,2192
+ranging_modem_low_power,exceptions,14
+ranging_modem_low_power,hold_slack_ns,0.081416
+ranging_modem_low_power,max_delays_ns,7.52
+ranging_modem_low_power,period_ns,7.52
+ranging_modem_low_power,power_mw,35.869
+ranging_modem_low_power,setup_slack_ns,0.279011
+ranging_modem_low_power,synth_cells,48059
+ranging_modem_low_power,timed_endpoints,29258
+ranging_modem_low_power,wire_length_um,3.90129e+06
 ranging_modem_metal,bench_search_cycles,9349
 ranging_modem_metal,cell_area_um2,987765
 ranging_modem_metal,core_area_um2,2.77455e+06
