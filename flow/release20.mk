@@ -48,9 +48,13 @@ $(R20_SYNTH)/inputs.sha256: FORCE $(R20)/src.done
 $(R20_NETLIST): $(R20_SYNTH)/inputs.sha256
 	@mkdir -p $(R20_SYNTH)
 	rm -rf $(R20_HINTS)
-	$(SYNTH_LOW_POWER_RUN) $@ $(R20_HINTS) $(R20_GATE_MIN_BITS) constraints/func.sdc $(R20_RTL) > $(R20_SYNTH)/synth.log 2>&1 \
+	$(SYNTH_LOW_POWER_RUN) $@.new $(R20_HINTS) $(R20_GATE_MIN_BITS) constraints/func.sdc $(R20_RTL) > $(R20_SYNTH)/synth.log 2>&1 \
 		|| (tail -30 $(R20_SYNTH)/synth.log; exit 1)
 	@grep -h "SEQ-011\|FLOW-040" $(R20_SYNTH)/synth.log
+	@# A gate that synthesis puts inside a triplicated copy stops the build
+	python3 scripts/check_copy_gates.py --netlist $@.new $(foreach l,$(FLOORPLAN_LEFS),--lef $(l)) --triplets 4 \
+		--report $(R20_SYNTH)/gates.txt
+	mv $@.new $@
 
 release20-synth: $(R20_NETLIST)
 
