@@ -300,3 +300,10 @@ release20-mutant-proof-cases: $(R20)/src.done
 	@mkdir -p $(R20_CASES)
 	$(call expect_r20_failure,mutant_all_config_copies,$(MUTANT_PROOF) --manifest tests/cases/mutant_proofs/unmasked_release20.toml \
 		--root $(R20_SRC) --work $(R20)/mutant_proofs/cases,config_bank_compare_all_copies on reset_sequencer: NOT MASKED)
+
+# Where each gate sits against the registers below it; a report, not a check
+.PHONY: release20-gate-centres
+release20-gate-centres:
+	@mkdir -p $(R20_REPORTS)
+	python3 scripts/gate_centres.py --netlist $(R20_FINAL)/6_final.v --def $(R20_FINAL)/6_final.def \
+		--report $(R20_REPORTS)/gate_centres.txt
