@@ -294,6 +294,53 @@ database (``runs/011-release-1.3``).
      - Only unused spares and the tied pins of used ones leave the fault list.
      - Integration notes, section Release 1.3
 
+Release 2.0 change
+------------------
+
+Release 2.0, register clock gating built again from synthesis on the release 1.3
+outline, was read against the requirements, the architecture and release 1.3's sign-off
+power before any design work. It is recorded in ``runs/012-release-2.0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 40 25 20
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - serious
+     - Gating the 3,020 enable registers alone very probably misses 36.9 mW. The goal lies 9.25 mW below release 1.3, which is 82% of the 11.3 mW that these registers draw, and part of that is already saved while the unit gates are closed. A gate's clock pin runs every cycle at about one register's 3.7 uW, so a few hundred gates cost about 1 mW and the mean enable duty would have to stay near 10%. A correlator bank loads on every sample (15%) and the engine's beat registers every second cycle.
+     - A bank-by-bank estimate from release 1.3's workload activity and the kit's Liberty power before synthesis. The triplicated copies (about 980 registers, 4.65 mW, reloading every cycle) are gated too, by an RTL patch with the estimate as its reason: a gate whose enable is "next state differs from state", cycle for cycle equal to release 1.3, upsets included.
+     - ``make release20-estimate`` against ``make release20-power-breakdown``; the sign-off goal ``power_mw``; ``make release20-copy-proofs`` and its bad case ``copy-proof-cases``
+   * - H2
+     - minor
+     - The architecture both forbade and allowed gates inside a copy. Synthesis can infer an enable only on a copy register that holds its own value instead of the vote. Gating it keeps an upset until that register's next write, and an upset of the same bit in another copy then outvotes the good one.
+     - Synthesis infers no gate inside a copy, and the gate check fails if one is there. The copies get only the gates of the patch. The specification lists the copy registers that hold their own value (none).
+     - ``make release20-gate-check`` and ``release20-routed-gates``, seen to fail in ``make gate-check-cases``; specification, section Clock gates of the copies
+   * - H3
+     - minor
+     - Islands added after detailed placement meet the same full band rows as in release 1.2, and the eleven far copy registers stay beyond 100 um.
+     - The islands are fixed in the copies' bands right after the bands are made, before global placement, and coverage is measured per copy on the placed DEF.
+     - ``make release20-coverage`` (placed DEF) and ``release20-routed-coverage`` (routed DEF), seen to fail in ``make spare-check-cases``; ``make spare-floorplan-cases``
+   * - H4
+     - minor
+     - "Utilization falls where it falls" conflicts with the 48% start held by the floorplan check, since removing the recirculating multiplexers takes about 44,000 um2 (1.6 points of the core) away.
+     - The starting utilization is derived in the specification and held by the floorplan stage.
+     - ``scripts/start_utilization.py`` before every floorplan, seen to fail in ``make start-utilization-cases``; ``make release20-floorplan-check``
+   * - H5
+     - minor
+     - "Every other check of release 1.3 holds" includes the ECO targets, which a new implementation fails by design (cells added, moved and resized zero, the frozen base layers and clock tree, slack within 0.02 ns, the mask list).
+     - The checks that carry over are listed, and the ECO-only targets are named as not applying.
+     - ``signoff/ranging_modem_low_power.toml``, ``flow/release20_signoff.mk``; ``runs/012-release-2.0``
+   * - H6
+     - minor
+     - The insertion delay was only to stay "near" 1.50 ns. A bank under a unit gate passes two gates in series, and if the tree builder pads the other branches to match, insertion grows. The chip's boundary timing then shifts although the outline is frozen, and the padding buffers run every cycle.
+     - Mean insertion at the port registers within 0.1 ns of release 1.3's. A second gate takes the place of a buffer level.
+     - ``make release20-clock-compare``, seen to fail in ``make release20-own-check-cases``; sign-off ``clock_latency_ns``
+
 Results
 -------
 
@@ -349,3 +396,21 @@ first cycle after it pass in the patched bench. For G6, each copy's two clear
 buffers sit beside its decode and drive eight loads each, and the electrical check
 passes. For G7, the integration notes take only the unused spares and the 44 tied
 inputs of used ones off the fault list (``runs/011-release-1.3``).
+
+For H1, the estimate gave 28.1 mW with every bank worth a gate gated. Synthesis
+gates 1,410 of the 3,020 enable bits, because it leaves ungated every enable that
+depends on the other clock, and the recorded sign-off measured 35.869 mW against
+36.9 mW (``runs/012-release-2.0``). The copies' 771 registers sit behind 102 gates,
+none clocked in more than 12.4% of cycles. The patched copies are proved equal to
+release 1.3's (4 of 4), and a bank compare without its top bit gives a
+counterexample. For H2, the gate check finds no inferred gate inside a copy in the
+synthesized and the routed netlist, and fails on each of its three bad cases. For
+H3, every register has an island within 100 um on the routed release 2.0 DEF, a
+copy's register one of its own copy (worst 92.6 um), the eleven of release 1.2
+included. For H4, the start is 51.2%, above 48% because synthesis keeps the
+multiplexers of the ungated enables and because of the plain islands (specification,
+section Floorplan). For H5, the [frozen] table holds only ports, pins, pin order and
+outline, and all four pass. For H6, the mean arrival at the port registers at the
+slow corner is 1.565 ns against release 1.3's 1.496 ns (+0.069 ns), and that of
+``clk_fabric`` moved by +0.096 ns, both within 0.1 ns. The clock skew grew from 119
+to 167 ps.

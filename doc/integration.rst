@@ -8,7 +8,10 @@ and fast corners, the routed netlist, SPEF, the constraints of both modes and th
 order of its scan chains. These notes are for the chip's floorplan, power, clock,
 timing and test owners.
 
-Every figure names the run behind it. ``runs/011-release-1.3`` is the layout of
+Every figure names the run behind it. Release 2.0 (``runs/012-release-2.0``) is a
+new layout of release 1.3's function with register clock gates, on the same outline
+and pins. Section Release 2.0 gives what differs from release 1.3, and the sections
+after it describe releases 1.0 to 1.3. ``runs/011-release-1.3`` is the layout of
 release 1.3, which is handed over: the release 1.2 layout of ``runs/010-release-1.2``
 with a metal-only fix. Release 1.2 is the release 1.1 layout of
 ``runs/009-release-1.1`` with spare-cell islands added, and release 1.1 is the
@@ -18,6 +21,157 @@ value is given. Where the sign-off
 reports no figure, the scripts named below read it from the routed DEF and from the
 sign-off's extraction. Figures that rest on the typical corner alone are marked as
 estimates.
+
+Release 2.0
+-----------
+
+Release 2.0 builds the function of release 1.3 again from synthesis, with register
+clock gates, so that the block draws a fifth less power on the workload
+(``runs/012-release-2.0``). Ports, function and interface are release 1.3's. The
+outline, pins and pin order are those of the routed release 1.3 DEF, and the
+sign-off's [frozen] check holds all four to it (4 of 4 passed), so the chip
+floorplan takes the block into the release 1.3 footprint unchanged. The cells,
+wiring, clock tree and scan order are new. The chip must therefore take release
+2.0's LEF, Liberty, netlist, parasitics and constraints together and time the block
+again. The figures are from the recorded sign-off in the working build, on the
+layout of commit 555f473 (``build/release-2.0/signoff``), and from the power
+breakdown of its instance power (``make release20-power-breakdown``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 2.0
+   * - Power at the workload, typical corner (estimate)
+     - 46.15 mW
+     - 35.87 mW
+   * - Flip-flops, clock tree, clock gates, other logic, SRAMs
+     - 25.48, 10.90, 0.01, 4.80, 4.96 mW
+     - 18.30, 7.68, 0.50, 4.43, 4.96 mW
+   * - Leakage at the typical corner
+     - 13.5 uW
+     - 13.5 uW
+   * - Static drop, worst rail
+     - 0.070%
+     - 0.071% (0.85 mV)
+   * - Setup slack, worst (``func``, slow corner; ``shift``, slow and fast corners)
+     - +0.351 ns; +2.148 ns, +5.474 ns
+     - +0.279 ns; +2.170 ns, +5.456 ns
+   * - Hold slack, worst (``func`` and ``shift``, fast corner)
+     - +0.099 ns, +0.116 ns
+     - +0.081 ns, +0.130 ns
+   * - ``clk_core`` mean arrival at the flip-flops, slow, typical and fast corners
+     - 1.501, 0.956, 0.648 ns
+     - 1.566, 1.012, 0.690 ns
+   * - ``clk_core`` mean arrival at the port registers, slow corner
+     - 1.496 ns
+     - 1.565 ns
+   * - ``clk_fabric`` mean arrival at the flip-flops, slow, typical and fast corners
+     - 0.610, 0.388, 0.265 ns
+     - 0.704, 0.452, 0.308 ns
+   * - Clock skew, port skew
+     - 119 ps, 44 ps
+     - 167 ps, 90 ps
+
+By unit, the sequencer falls from 10.32 to 5.52 mW, the tracking channel from 4.93
+to 1.90 mW, the transform engine from 8.22 to 7.12 mW and the link crossing from
+3.22 to 2.35 mW. The frame stages (4.92 mW) and the tagger (3.48 mW) stay near
+release 1.3's, since their registers have no gate.
+
+The port budgets count from the mean arrival as before, and the block's Liberty
+gives the new values. At the port registers ``clk_core`` arrives 69 ps and
+``clk_fabric`` 96 ps later than in release 1.3, within the 0.1 ns that ``make
+release20-clock-compare`` checks. The clock skew is 167 ps, above release 1.3's
+119 ps.
+
+Where the gates are
+~~~~~~~~~~~~~~~~~~~
+
+The block has 287 clock gates, all ``sg13g2_slgcp_1``, and 4,373 of its 6,540
+registers are behind one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Count
+     - Registers behind them
+   * - Unit gates (``u_loader_gate``, ``u_transform_gate``, ``u_peak_gate``, ``u_track_gate``), as in release 1.3
+     - 4
+     - 2,192 directly
+   * - Inferred by synthesis below a unit gate: transform engine, loader, tracking channel, peak search
+     - 71, 13, 10, 6
+     - 568, 95, 76, 48
+   * - Inferred by synthesis on ``clk_core``: the table access registers, the outbound arbiter, the sequencer's sums and products
+     - 48
+     - 359
+   * - Inferred by synthesis on ``clk_fabric``: the inbound FIFO's words
+     - 33
+     - 264
+   * - The copies' gates, one for each bank of at most eight bits (3 in a parser copy, 7 in a configuration or sequencer state copy, 17 in a loop copy)
+     - 102
+     - 771
+
+A copy's gates, compares and gated clocks are its own and sit in its bands. A copy
+loads exactly in the cycles in which its next state differs from its state, so it
+holds release 1.3's values in every cycle, upsets included (specification, section
+Clock gates of the copies).
+
+These registers have no gate:
+
+- enables that depend on a value from the other clock, through the link FIFOs'
+  synchronized status or the fabric reset's synchronizer: the tagger's tag queue
+  (484 bits), the sequencer's reply buffer and link table (about 590), the core side
+  of the outbound FIFO (314) and 200 registers of the tracking channel. Synthesis
+  cannot time such an enable against its gate's clock, so these keep their
+  recirculating multiplexers and are clocked every cycle.
+- registers without a load enable: the frame bus stages, the lane pipeline and the
+  bank read registers
+- synchronizers and reset synchronizers
+
+``runs/012-gates.png`` shows every gate and every register by the gate nearest
+above it.
+
+Scan through the gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate's test enable is ``scan_en``, as on the unit gates. While ``scan_en`` is
+high every gate is open, so shifting clocks every chain. The scan shift simulation
+passes through all eight chains with the 287 gates in their clock paths. In a
+capture cycle (``scan_en`` low, ``test_mode`` high) a gated register loads only when
+its functional enable is high, so the test tools must model ``sg13g2_slgcp_1`` with
+``scan_en`` as its test enable. The chains are 887, 886, 887, 887, 887, 886, 887 and
+333 flip-flops long, in a new order given by ``scan_chains.txt``.
+
+The spare islands are placed at floorplan time: 326 islands (31 for each copy in the
+west zone, 22 for each copy in X3, 167 plain) of 5,868 cells. No spare is used, so
+the test owner takes all of them off the fault list with their tie cells. The 652
+spare flip-flops are on no chain, and their clocks are tied.
+
+Hand-off
+~~~~~~~~
+
+``make release20-handoff`` writes, reads back and collects release 2.0's views in
+``build/release-2.0/handoff``:
+
+- ``ranging_modem.gds`` and the abstract ``ranging_modem.lef``
+- ``ranging_modem_slow.lib``, ``ranging_modem_typ.lib`` and ``ranging_modem_fast.lib``
+- ``ranging_modem.v`` and ``ranging_modem_physical.v``
+- ``ranging_modem_slow.spef``, ``ranging_modem_typ.spef`` and ``ranging_modem_fast.spef``
+- ``ranging_modem_func_low_power.sdc`` and ``ranging_modem_shift_low_power.sdc``,
+  release 2.0's modes with the gates' crossing ends
+- the reference model (``model/``), ``triplet_spacing.txt`` (11.34 um between
+  copies, with each copy's gates, enable logic and gated-clock buffers in its
+  cone), ``scan_chains.txt``, ``spare_map.csv`` (every spare free) and
+  ``MANIFEST.txt``
+
+There is no mask change list, since every mask is new. On the recorded layout the
+views were written and read back, the hand-off netlist is equivalent to the patched
+RTL, both modes' constraints give the same endpoint slacks as the source
+constraints, and the netlist bench takes 9,349 cycles. The set was collected with
+its manifest, and ``runs/release-2.0.sha256`` holds the layout's DEF and GDS
+digests.
 
 Release 1.3
 -----------
@@ -742,6 +896,9 @@ multipliers and the locked bound for two is 11,000. The project's checks (scan
 shift, four-state, triplet spacing, utilization, clock report and the mutant proofs)
 passed on the same layout. On release 1.2 the spare-cell map read-back and the chain
 lengths passed as well, and the spare coverage report failed as listed below.
+Release 2.0's recorded sign-off passed 29 checks and gave SIGNOFF OPEN with the
+mutant score as its one open item, and its own checks, the spare coverage included,
+passed (``runs/012-release-2.0``).
 
 .. list-table::
    :header-rows: 1
@@ -759,6 +916,10 @@ lengths passed as well, and the spare coverage report failed as listed below.
        limit.
      - open, listed as a fault of the command (``tool:``)
      - signoff/pending, runs/008-release
+   * - Release 2.0: the bench catches 23 of 30 mutants (77%) and 18 of 20 in control.
+       The nine survivors are proved masked by ``make release20-mutant-proofs``
+     - open, listed as a fault of the command (``tool:``)
+     - signoff/pending, runs/012-release-2.0
    * - Release 1.2: eleven registers of the triplicated copies have no spare island of
        their own copy within 100 um (worst 132.6 um), because their bands have no two
        free runs for the island's flip-flops near them. The project's spare coverage

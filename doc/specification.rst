@@ -583,7 +583,9 @@ as before.
 
 The comparators, gates, enables and gated clocks of a copy are never shared with
 another copy. They sit in the copy's band and count in its cone for the spacing between
-copies. An upset in a gate's latch costs that bank at most one missed load. The other
+copies. The copy's triplication region follows each gate's enable as well as the
+flip-flops' data and reset pins, so cells that repair adds on an enable stay in the
+band. An upset in a gate's latch costs that bank at most one missed load. The other
 two copies outvote it for that cycle, and the next cycle's compare sees the difference
 and loads. A latch that opens when it should not reloads an unchanged value.
 
@@ -684,6 +686,46 @@ a sliver.
   corridor.
 - The triplication bands of the west zone end 40 um short of the transform banks.
 
+Starting utilization (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps the core of release 1.0 (the outline and pins of release 1.3) and
+places the spare islands in the floorplan, before global placement. The starting
+utilization counts the synthesized cells, the islands and the SRAMs over the core
+of 2,774,551 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (um2)
+     - Points of the core
+   * - Synthesized cells, gates and the copies' comparators included
+     - 718,813
+     - 25.91
+   * - 159 islands in the copies' bands
+     - 42,985
+     - 1.55
+   * - 167 plain islands
+     - 45,148
+     - 1.63
+   * - Eight SRAMs
+     - 612,430
+     - 22.07
+   * - Start
+     - 1,419,376
+     - 51.2
+
+A start near release 1.0's was expected (716,191 um2 of cells, 47.9%). Gating was
+to remove the recirculating multiplexers of the 3,020 enable registers, about
+44,000 um2, and so to pay for the islands in the copies' bands. Synthesis gates
+1,410 of those bits and keeps the multiplexers of the enables that it leaves
+ungated (section Clock gates, below), and those of 264 of the gated bits. With the gates
+and comparators added, the cells come out 2,622 um2 larger than release 1.0's
+rather than smaller. The plain islands, 1.63 points, were not counted in that
+expectation. The floorplan stage fails outside 50.5% to 52%
+(``scripts/start_utilization.py``).
+
 Clock tree
 ~~~~~~~~~~
 
@@ -694,6 +736,33 @@ raised to 40 rows, put a buffer every 151 um on each branch and gave a tree of 3
 levels. The four clock gates (loader, transform, peak search, tracking) sit in the
 tree, and the SRAM clock pins are delayed to within 0.25 ns of the registers' mean
 arrival. ``clk_fabric`` has a separate tree of four levels for its 333 registers.
+
+Clock gates (release 2.0)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.0, synthesis infers a gate (``sg13g2_slgcp_1``, the cell behind
+``clock_gate``) from the load enable of registers that share that enable and a
+clock, for banks of one to eight registers. Eight is the fanout limit of the cell's
+output. One register already pays for its gate up to an enable duty of 0.23 in the
+power estimate (``runs/012-release-2.0``), so no larger minimum is set. No gate is
+inferred inside a triplicated copy, whose banks have the gates of the patch
+(section Clock gates of the copies). Every gate's test enable is ``scan_en``.
+
+Synthesis takes an enable only where it can time it against the gate's clock. It
+leaves ungated every enable that depends on a value from the other clock, through
+the link FIFOs' synchronized status or the fabric reset's synchronizer. These
+registers keep their recirculating multiplexers and are listed in the integration
+notes (section Release 2.0).
+
+The tree builder takes each gate as a sink of its parent clock and builds the tree
+below it for that gate's bank alone, one leaf buffer for at most eight registers. A
+gate below a unit gate takes the place of a buffer level, so its registers sit five
+stages below the unit gate (three buffers, the gate and a leaf) like the ungated
+registers beside them. After the tree is built, the root buffers of both clocks are
+moved beside their pins, since the tree builder had left the core clock's 170 um
+away. Each leaf whose pins span 120 um or less is then made one size smaller
+(``buf_16`` to ``buf_8``, ``buf_8`` to ``buf_4``, ``buf_4`` to ``buf_2``), which
+draws less internal power and keeps the clock slew within its limit.
 
 Spare cells (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~

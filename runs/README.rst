@@ -115,3 +115,11 @@ followed.
      - incremental; 0 router violations
      - 0
      - 987,765 cells; 57.7%
+   * - 012-release-2.0 (48,059 cells at synthesis, 287 clock gates, 5,868 spares)
+     - New implementation with register clock gates on the release 1.3 outline and pins; GDS and sign-off in the working build on the layout of commit 555f473 (recorded in 546088e), 29 checks passed, SIGNOFF OPEN, 35.869 mW at the workload; three earlier runs in the record
+     - +0.279
+     - 0
+     - +0.081 (fast)
+     - 0 router violations
+     - 0 (extra rules off)
+     - 988,868 cells; 57.7% (51.2% at the start)
