@@ -95,7 +95,10 @@ release20-chain-order:
 CLOCK_PORTS = sample_* epoch_strobe frame_* link_*
 CLOCK_LIMIT_NS = 0.1
 CLOCK_COMPARE = $(R20_CHECKS_BUILD)/clock_compare
-R13_SLOW_SPEF = $(R13)/signoff/parasitics/slow_1p08V_125C.spef
+# Release 1.3's sign-off extraction, from the command's parasitics check alone in
+# a folder of its own, so that the comparison needs no whole run of release 1.3
+R13_PARASITICS = $(R13)/signoff-parasitics
+R13_SLOW_SPEF = $(R13_PARASITICS)/parasitics/slow_1p08V_125C.spef
 R20_SLOW_SPEF = $(R20_SIGNOFF)/parasitics/slow_1p08V_125C.spef
 
 # Arguments: name, routed DEF, SPEF, constraints
@@ -142,7 +145,13 @@ define compare_arrival
 		$(1) $(2) > $(3); status=$$?; cat $(3); exit $$status
 endef
 
-release20-clock-compare:
+$(R13_SLOW_SPEF): $(R13)/layout.done $(R13_CONFIG)
+	signoff run $(R13_CONFIG) --only parasitics --out $(R13_PARASITICS) > $(R13)/signoff-parasitics.log 2>&1 \
+		|| { tail -5 $(R13)/signoff-parasitics.log; exit 1; }
+	@grep -q "^SIGNOFF PARTIAL" $(R13)/signoff-parasitics.log || { echo "release 1.3 parasitics: no verdict"; exit 1; }
+	@test -s $@ || { echo "release 1.3 parasitics: no $@"; exit 1; }
+
+release20-clock-compare: $(R13_SLOW_SPEF)
 	@mkdir -p $(CLOCK_COMPARE) $(R20_REPORTS)
 	@for file in $(R13_FINAL)/6_final.def $(R13_SLOW_SPEF) $(R20_FINAL)/6_final.def; do \
 		test -s $$file || { echo "clock_compare: missing $$file"; exit 1; }; done
