@@ -1,51 +1,35 @@
 Release 1.3: one tag per strobe pulse and clearable status counters, a metal-only fix
 =====================================================================================
 
-Release 1.3 makes two changes as one metal-only fix on the routed release 1.2
-database. A strobe pulse of any width now makes one time tag, in its first high
-cycle, and a ``CONFIG_WRITE`` to ``STATUS`` clears the error and dropped-tag
-counters with no event lost. The RTL, bench and model changes are patches in
-``eco/release-1.3`` on top of release 1.1's (``make release13-src``). The layout is
-the release 1.2 ``eco/6_final.odb`` with spares connected, and the sign-off
-configuration is ``signoff/ranging_modem_metal.toml``. No cell is added, removed,
-moved or resized, and only Metal1 to Metal4 and Via1 to Via3 change.
+Release 1.3 is a metal-only fix on the routed release 1.2 database. A strobe pulse of
+any width now makes one time tag, in its first high cycle, and a ``CONFIG_WRITE`` to
+``STATUS`` clears the error and dropped-tag counters with no event lost. The RTL,
+bench and model changes are patches in ``eco/release-1.3`` on top of release 1.1's
+(``make release13-src``). The layout is the release 1.2 ``eco/6_final.odb`` with
+spares connected, and the sign-off configuration is
+``signoff/ranging_modem_metal.toml``. No cell is added, removed, moved or resized,
+and only Metal1 to Metal4 and Via1 to Via3 change.
 
 The patch netlist
 -----------------
 
-``scripts/metal_patch.py`` cuts the change at the nets of the routed release 1.2
-netlist listed in ``eco/release-1.3/cut_nets.txt`` (each copy's voted address bits,
-configuration-write terms, event nets and dropped-tag net, and the tagger's first
-strobe stage). The counters' next-state nets, scan links and scan enables are taken
-from their registers.
+``scripts/metal_patch.py`` cuts the change at the release 1.2 nets listed in
+``eco/release-1.3/cut_nets.txt``. The clear enters the error count through the scan
+multiplexers, so that the next-state paths, which have the least slack of the change,
+stay as they are. Each copy's decode (an OAI21 in copy a, a NAND2 in b and c) also
+takes the inverse of ``scan_en``, and its output ``fix13_clear_<copy>``, driven by two
+``buf_4`` with eight loads each, replaces the scan enable of 22 of the 24 error-count
+registers. Their scan input carries the old link while shifting, and otherwise the
+event of the cycle on bits 8 and 9 (the count's bits 0 and 1) or a low level on bits
+10 to 15. The other 26 counter registers take the same clear at their next-state
+input. They are each copy's eight dropped-tag bits and the two error bits whose scan
+links carry Metal5, copy b's bit 13 and copy c's bit 15.
 
-The clear reaches the error count through the registers' scan multiplexers, so that
-their next-state paths, which have the least slack of the change, stay as they are.
-Each copy's decode ends in an OAI21 (copy a, whose write term is three nets) or a
-NAND2 (copies b and c) that also takes the inverse of ``scan_en``, from an inverter
-on the scan enable of one of the copy's error-count registers. Its output,
-``fix13_clear_<copy>``, is high for a clear or while shifting, and two ``buf_4``
-beside the decode drive it, eight loads each. On the 22 of 24 error-count registers
-whose scan link has no Metal5 (copy b's bit 13 and copy c's bit 15 have Metal5 on
-theirs), the scan enable pin moves to the copy's clear, so the register loads its
-scan input while shifting and in the cycle of a clear. The scan input passes the old
-link while ``scan_en`` is high. While it is low, it passes the event of the cycle on
-bits 8 and 9 (the count's bits 0 and 1, through a MUX2, an AOI22, or an inverter,
-NAND2 and OAI21) and is low on bits 10 to 15 (a MUX2 with its first input low, or a
-NAND2-type gate and an inverter).
-
-The other 26 counter registers (each copy's eight dropped-tag bits and the two error
-bits with Metal5 links) take the clear at their next-state input as before, gated by
-the same ``fix13_clear_<copy>`` (a MUX2 for dropped-tag bit 0, which takes the
-dropped tag of the cycle, and an and-not form for the others). That net is also high
-while shifting, when the next state is not loaded.
-
-Copy a's address bit 1 has 0.69 ns of setup slack in release 1.2 and no island
-within 70 um of its net, so the cut table names its inverse, ``_03327_``, and a cell
-of it, ``_57487_``, beside which an inverter taps it, 30 um from island ``i243a``.
-The tagger gets the previous-strobe register (a spare flip-flop with ``RESET_B`` left
-on its island's tie-high), an inverter and a NOR2 in front of ``strobe_1``, and the
-island's ``buf_4`` as a new leaf.
+Copy a's address bit 1 has 0.69 ns of setup slack in release 1.2 and no island within
+70 um, so an inverter taps its inverse ``_03327_`` beside the cell ``_57487_``, 30 um
+from island ``i243a``. The tagger gets a spare flip-flop as the previous-strobe
+register, an inverter and a NOR2 in front of ``strobe_1``, and the island's ``buf_4``
+as a new leaf.
 
 .. code-block:: text
 
@@ -72,36 +56,30 @@ island's ``buf_4`` as a new leaf.
    other touched nets with held-layer shapes: 0
 
 Each copy takes 32 to 37 spares in 9 or 10 islands of its own band, against the
-plan's 25 to 35 in six to nine. ``make release13-patch-equiv`` applies the patch's
-connections to the unrouted release 1.2 database and proves the result equivalent to
-a synthesis of the patched RTL with ``scan_en`` held low (EQUIVALENT). ``make
-release13-patch-equiv-bad`` runs the same job on a patch whose decode reads address
-bit 1 in place of bit 0 in all three copies, and gets NOT-EQUIVALENT.
+plan's 25 to 35 in six to nine. ``make release13-patch-equiv`` proves the patch on the
+unrouted release 1.2 database EQUIVALENT to a synthesis of the patched RTL with
+``scan_en`` held low. ``make release13-patch-equiv-bad``, whose decode reads address
+bit 1 in place of bit 0 in all three copies, is NOT-EQUIVALENT.
 
 Spares and their distances
 --------------------------
 
-Each gate takes free spares of one island of its own copy's band (plain islands for
-the tagger), in the form whose first cell lies nearest the logic that it joins and,
-in front of a register's pin, whose last cell lies nearest that register. Gates are
-mapped in order of their paths' slack, from the decode and the clear's drivers to the
-dropped-tag bits, and the scan inputs that take the events are placed beside the
-events' drivers. A spare whose used inputs sit on a tie net with Metal5 shapes is
-passed over unless the cut table allows it, and so are the two spares that the table
-lists to avoid.
+Gates are mapped in order of slack, each to one island of its own copy's band (plain
+islands for the tagger). The form chosen is the one whose first cell lies nearest the
+logic it joins and, in front of a register, whose last cell lies nearest that
+register. Spares whose used inputs sit on a tie net with Metal5 shapes are passed
+over, as are the two whose outputs lie under Metal2 of nets with Metal5 wiring. The
+cut table allows one exception, ``spare_i210a_nor0`` at the head of copy a's bit-8
+select on the path of release 1.2's worst shift slack (see Timing). Its tie net,
+``spare_i210a_tie_lo3``, has Metal5 and Via4 only on its run to a flip-flop 450 um
+away.
 
-The one allowed spare, ``spare_i210a_nor0``, heads copy a's bit-8 select, which taps
-the event net on the path of release 1.2's worst shift slack (see Timing). Its tie
-net, ``spare_i210a_tie_lo3``, has Metal5 and Via4 only on its long run to a spare
-flip-flop 450 um away, and loses its one pin on the lower metals.
-
-``build/release-1.3/patch/spares.csv`` lists every used spare with the logic it
-serves and its distance to the nearest cell that it joins. The median distance is
-36 um in copy a, 18 um in b and 55 um in c. Of the 17 spares beyond 100 um, eleven
-serve the dropped-tag count, whose paths have nanoseconds to spare. The others are
-copy a's address AOI22 (107 um) and error-count clear buffer (103 um), the inverters
-of ``scan_en`` of copies a and c, the output inverter of copy c's bit 9 scan input
-(157 um) and the tagger's NOR2 (103 um). The farthest:
+``build/release-1.3/patch/spares.csv`` gives each used spare's distance to the
+nearest cell that it joins. The median is 36 um in copy a, 18 um in b and 55 um in c.
+Of the 17 spares beyond 100 um, eleven serve the dropped-tag count, whose paths have
+nanoseconds to spare. The others are copy a's address AOI22 (107 um) and clear buffer
+(103 um), the ``scan_en`` inverters of copies a and c, the output inverter of copy c's
+bit 9 scan input (157 um) and the tagger's NOR2 (103 um). The farthest:
 
 .. code-block:: text
 
@@ -113,41 +91,29 @@ of ``scan_en`` of copies a and c, the output inverter of copy c's bit 9 scan inp
    spare_i205c_nor0  nor2_1   fix13_c_bit5         214.5 um from u_sequencer.u_config_tmr_c/state_q[5]
 
 The event taps lie 3 to 52 um from their nets' cells (copy a's 8 um each). The
-nearest plain island to the tagger, ``i072``, lies 116 um from ``strobe_1`` and 35
-um from the clock parent's nearest cell, and the tagger takes its nearest flip-flop,
-``spare_i072_dff1``.
+tagger's island ``i072``, the nearest plain one, lies 116 um from ``strobe_1`` and
+35 um from the clock parent's nearest cell.
 
 The stage
 ---------
 
-Of the 159 touched nets of release 1.2, 35 reach Metal4 (the patch script reads their
-layers from the release 1.2 DEF). Eleven keep their whole wiring and gain a branch:
+Of the touched nets, 35 reach Metal4. The eleven kept whole with a branch are the
+clock parent of ``strobe_1``'s leaf (``clknet_6_34__f_clk_core``) and ``_03327_``,
+which carry Metal5 and Via4, and the nine cut nets on the parser's least-slack paths
+whose spare lies within 60 um, the six event nets and three write terms (patch command
+``fix_keep``). The eight other cut nets, with spares 75 to 113 um away, are rerouted
+with the rest.
 
-- the clock parent of ``strobe_1``'s leaf, ``clknet_6_34__f_clk_core``, which the
-  plan names, and ``_03327_``, copy a's address tap, both with Metal5 and Via4 wiring
-- the nine cut nets whose new spare lies within 60 um of their cells (the six event
-  nets and the three copies' write terms), which lie on the parser's paths with the
-  least slack (patch command ``fix_keep``)
-
-The eight other cut nets, whose spares lie 75 to 113 um away, are routed again like
-the remaining touched nets. None of these has Metal5 or Via4 shapes, except the
-allowed spare's tie net, which is cut back.
-
-``flow/metal_fix.tcl`` runs as the flow's script in the variant ``metal`` and applies
-the patch commands. A scratch session read from the patched DEF
-(``flow/metal_route.tcl``) holds every other net as special wiring and routes the
-touched nets on Metal1 to Metal4. A kept net's branch joins a path segment of its
-wiring, tie nets that lost pins are cut back, and a neighbour without Metal5 wiring
-may move only where a pin has no access point. To keep patch wires off the tracks
-beside release 1.2's worst setup paths, ``scripts/path_nets.py`` lists the nets of
-the paths within 0.1 ns of the worst slack of each mode and corner in release 1.2's
-timing-only sign-off run (197 nets from the reported paths of six setup reports). The
-session puts a blockage one pitch wider than each of their Metal2 to Metal4 wires on
-either side, open within 1 um of a pin of the patch's nets and in the box from a
-branch's joint to its new pins. The stage then checks routing, antennas, the wiring's
-connections and the cells, reads the constraints again on the patched netlist, and
-the flow writes the final views and GDS. ``scripts/metal_diff.py`` compares the DEF
-with release 1.2, and ``scripts/mask_changes.py`` every GDS layer.
+``flow/metal_fix.tcl`` runs as the flow's script in the variant ``metal``. Its
+scratch session (``flow/metal_route.tcl``) holds every other net as special wiring,
+routes the touched nets on Metal1 to Metal4, and moves a neighbour without Metal5
+wiring only where a pin has no access point. The Metal2 to Metal4 wires of the 197
+nets within 0.1 ns of release 1.2's worst slack in each mode and corner
+(``scripts/path_nets.py``, six setup reports of a timing-only run) get a blockage one
+pitch wider than the wire on either side, open within 1 um of a patch pin and between
+a branch's joint and its new pins. The stage reads ``constraints/func.sdc`` again on the
+patched netlist, and ``scripts/metal_diff.py`` and ``scripts/mask_changes.py`` compare
+the DEF and every GDS layer with release 1.2.
 
 .. code-block:: text
 
@@ -161,13 +127,11 @@ with release 1.2, and ``scripts/mask_changes.py`` every GDS layer.
    mask changes: 7 of 34 layers changed: Metal1.drawing Metal2.drawing Via1.drawing Via2.drawing
                Metal3.drawing Via3.drawing Metal4.drawing
 
-The first routing attempt found six output pins of used spares without access under
-held neighbours. The second let 22 neighbours within 1 um move and left two
-violations, and the third let ten more within 2 um move and routed clean, with eight
-neighbours moved, all below Metal5. The violations against the blockages are those of
-release 1.2's own wires beside the worst paths' nets, while a patch wire meeting a
-blockage would count as a routing violation. No antenna violation came up, so no
-repair was needed and no diode was added.
+At first six output pins of used spares had no access under held neighbours. Letting
+22 neighbours within 1 um move left two violations, and ten more within 2 um routed
+clean. The violations against the blockages are release 1.2's own wires, since a
+patch wire there counts as a routing violation. No antenna repair was needed and no
+diode was added.
 
 .. image:: 011-metal-fix.png
    :width: 720
@@ -178,8 +142,8 @@ Mask change list
 ----------------
 
 ``make release13-masks`` writes ``mask_changes.csv`` among the views and reads it
-back against both GDS files. Layers with no shapes in either release (TopVia2,
-TopMetal2) are not listed.
+back against both GDS files. TopVia2 and TopMetal2 have no shapes in either release
+and are not listed.
 
 .. list-table::
    :header-rows: 1
@@ -230,18 +194,14 @@ TopMetal2) are not listed.
 [frozen] and the ECO targets
 ----------------------------
 
-The configuration compares the routed layout with the release 1.2 DEF (the items in
-the table below, where the base layers mean the same cells in the same places, fill
-included). The clock tree's one exception is the new leaf and its sink,
-``spare_i072_buf0`` and ``spare_i072_dff1``.
-
-The targets were set from the patch script's counts before the whole run: no cell
-added, removed, moved or resized, and at most 1.25 times the 158 touched nets of
-release 1.2 and the 106 new nets rerouted. The factor allows for the neighbours that
-the stage moves where a pin has no access. Moving copy a's bit-8 select onto the
-allowed spare later added one touched tie net and one new net (1.25 x 266 = 332.5),
-and the bound was not raised. The first version of this release (147 touched and 94
-new nets) had a bound of 301.
+The [frozen] items compare the routed layout with the release 1.2 DEF, where base
+layers mean the same cells in the same places, fill included. The clock tree's one
+exception is the new leaf ``spare_i072_buf0`` and its sink ``spare_i072_dff1``. The
+bound on rerouted nets, 1.25 times the patch script's 158 touched and 106 new nets,
+was set before the whole run and allows for moved neighbours. Moving the bit-8 select
+onto the allowed spare later added one of each (1.25 x 266 = 332.5), and the bound
+was not raised. The first version of this release (147 touched and 94 new nets) had a
+bound of 301.
 
 .. list-table::
    :header-rows: 1
@@ -268,10 +228,9 @@ new nets) had a bound of 301.
 Timing
 ------
 
-``make release13-paths`` reads the setup and hold reports of the release 1.2 and
+``make release13-paths`` compares each endpoint's least slack in the release 1.2 and
 1.3 sign-off runs at every corner of both modes. All twelve worst slacks stay within
-0.02 ns of release 1.2, and the largest change is shift setup at the fast corner,
-15.2 ps:
+0.02 ns:
 
 .. code-block:: text
 
@@ -285,13 +244,12 @@ Timing
      +5.4744 (before +5.5066)  u_link.u_inbound.storage[6][32] -> u_sequencer.u_config_tmr_a/state_q[10]
    shift hold at slow, typ, fast: +0.4022, +0.2294, +0.1161 before, within 0.1 ps after
 
-The error counters' next-state paths are those of release 1.2, and what moves them is
-the load that the patch adds to the parser's nets on them. The path nearest the limit
-is the crossing bound in ``shift``, from an inbound FIFO word through the parser's
-event logic into copy a's error bit 10. It passes ``packet_errors_0`` of copy a
-(``_29123_``), driven by a NOR2 of drive 1, which also feeds the scan-input select of
-bit 8, and it had 17 ps above release 1.2's worst. Three routings of this patch were
-read against it, each with the sign-off extraction:
+The error counters' next-state paths move only with the load that the patch adds to
+the parser's nets. The path nearest the limit, with 17 ps above release 1.2's worst,
+is the ``shift`` crossing bound from an inbound FIFO word into copy a's error bit 10.
+It passes copy a's ``packet_errors_0`` (``_29123_``), a NOR2 of drive 1 that
+also feeds bit 8's scan-input select. Three routings were read against it with the
+sign-off extraction:
 
 .. list-table::
    :header-rows: 1
@@ -314,32 +272,26 @@ read against it, each with the sign-off extraction:
      - 12.5 fF: a branch 6 um shorter and a smaller pin
      - +5.4744 ns (-15.2 ps)
 
-The select's other cells (a NAND2 and an OAI21 beside the register) put
-``scan_en``'s net ``net7270`` beside the next-state net of bit 10, ``_142_``, which
-is open to patch wires within 1 um of the register's scan pins. That 1.9 fF cost
-about 3 ps, while the spare tie net ``spare_i210a_tie_lo1``, cut back, gave back the
-1.6 fF that it had coupled to that net in release 1.2. At the slow corner the same
-path has 2.2 ns, and every slack stays positive.
+In the last routing the select's NAND2 and OAI21 put ``scan_en``'s net ``net7270``
+beside bit 10's next-state net ``_142_``, which is open to patch wires within 1 um of
+the register's scan pins. That 1.9 fF cost about 3 ps, while the cut-back tie net
+``spare_i210a_tie_lo1`` gave back the 1.6 fF it had coupled to ``_142_``. At the slow
+corner the same path has 2.2 ns, and every slack stays positive.
 
-In ``func`` the worst path is release 1.2's (``sample_valid`` into the loader). Copy
-a's address bit 1 was the next risk, because its low-active net lies on the path into
-the packet buffer's words. With the tap on its inverse, ``u_sequencer.u_buffer.words[0]``
-keeps +0.565 ns.
-
-The error counters' next-state pins keep at least 0.67 ns at the slow corner in
-``func`` and 2.22 ns in ``shift`` (``make release13-counter-slacks``), against 0.86
-and 2.32 ns in release 1.2. They lose up to 0.31 ns in ``func`` through the taps on
-their copies' parser nets, most in copy c, whose address taps lie 94 and 113 um from
-their nets. The two error bits gated at the next state, copy b's 13 and copy c's 15,
-go from 1.13 to 0.79 ns and from 1.38 to 0.67 ns. The dropped-tag registers keep
-1.39 ns and more, and their next state is constant while shifting.
+In ``func`` the worst path is still release 1.2's (``sample_valid`` into the loader),
+and the packet buffer path through copy a's tapped address keeps +0.565 ns at
+``u_sequencer.u_buffer.words[0]``. The error counters' next-state pins keep at least
+0.67 ns at the slow corner in ``func`` and 2.22 ns in ``shift``, against 0.86 and
+2.32 ns in release 1.2 (``make release13-counter-slacks``). They lose up to 0.31 ns in
+``func`` through the parser taps, most in copy c, whose address taps lie 94 and
+113 um from their nets. Copy b's bit 13 goes from 1.13 to 0.79 ns and copy c's bit 15
+from 1.38 to 0.67 ns. The dropped-tag registers keep 1.39 ns and more.
 
 Clock and power
 ---------------
 
-``make release13-metal-paths`` reports the patch's paths and those of the registers
-on the sibling leaves of the new leaf, one corner a session, with the sign-off
-extraction of each release:
+``make release13-metal-paths`` reports the patch's paths and those of the new leaf's
+sibling leaves, one corner a session, with each release's sign-off extraction:
 
 .. code-block:: text
 
@@ -360,10 +312,8 @@ extraction of each release:
 The parent net's four leaves arrive 5 ps later at the slow corner and 2 ps later at
 the fast one, against the 17 ps that the plan took from release 1.1. The new leaf
 arrives within 3 ps of them, and paths from and into those leaves move by at most
-5 ps. The worst path through the patch at the slow corner ends at copy c's bit 15,
-gated at its next state (+0.669 ns). The used spares add 14 mm of wire and 3.9 pF at
-the slow corner, and 24 uW at the workload. They draw no leakage that they did not
-draw unused.
+5 ps. The used spares add 14 mm of wire, 3.9 pF at the slow corner and 24 uW at the
+workload, and no leakage beyond what they drew unused.
 
 .. list-table::
    :header-rows: 1
@@ -399,43 +349,34 @@ draw unused.
 Scan, test and equivalence
 --------------------------
 
-The previous-strobe register, ``spare_i072_dff1``, sits in chain 0 between
-``u_track.u_loop_tmr_c/state[134]`` and ``u_track.u_loop_tmr_a/state[135]``, with its
-scan enable on the successor's ``scan_en`` buffer net. The chain order is otherwise
-release 1.2's, but 22 links now reach their error-count register through a gate that
-passes the link while ``scan_en`` is high. The chain scripts (``scripts/scan_order.py``
-and ``scripts/scan_shift.py``) take a kit gate as a buffer or an inverter of the chain
-when, with ``scan_en`` and ``test_mode`` high and the tie cells at their levels, it
-passes the traced input for every value of its inputs that are not constant
-(``scripts/shift_gates.py``, with cases of a MUX2, a NAND2 with an inverter or joined
-inputs, and a MUX2 whose select is tied low, which breaks the chain). With the 675
-unused spare flip-flops left out while their clock is tied, the scan shift simulation
-passes through all eight chains with the pattern out after exactly the chain's
-length. ``make release13-chains`` finds chain 0 one flip-flop longer than in release
-1.2 and the others as long. The integration notes take only the 4,287 unused logic
+``spare_i072_dff1`` joins chain 0 between ``u_track.u_loop_tmr_c/state[134]`` and
+``u_track.u_loop_tmr_a/state[135]``. Otherwise 22 links now pass through a gate,
+which ``scripts/scan_order.py`` and ``scripts/scan_shift.py`` count as a chain buffer
+or inverter when, with ``scan_en`` and ``test_mode`` high, it passes the traced input
+for every value of its other inputs (cases in ``scripts/shift_gates.py``). With the
+675 unused spare flip-flops left out while their clock is tied, the scan shift
+simulation passes all eight chains at exactly each chain's length. ``make
+release13-chains`` finds chain 0 one flip-flop longer than in release 1.2 and the
+others as long. The integration notes take only the 4,287 unused logic
 spares, the tie cells and the 44 still-tied inputs of used spares off the fault list.
 
-The triplet spacing check now leaves the scan enable's buffer tree out of the
-copies' cones, as it leaves out the scan pins, because the tree is idle in operation.
-Once each copy's clear ORed ``scan_en`` in, the shared tree had become part of copy
-a's cone (two pairs at 0 um). The release 1.2 report is unchanged by this, and
-release 1.3 keeps 11.34 um between copies.
+The triplet spacing check now leaves the idle ``scan_en`` buffer tree out of the
+copies' cones, as it does the scan pins. With the clears taking ``scan_en`` in, the
+tree had made two pairs at 0 um in copy a's cone. Release 1.2's report is unchanged,
+and release 1.3 keeps 11.34 um between copies.
 
 ``make release13-equiv`` finds the routed netlist EQUIVALENT to a synthesis of the
 patched RTL with ``scan_en`` low, and the sign-off's own equivalence check passes
-register by register. The patched bench passes its twelve runs on the RTL and in the
-sign-off's gate simulation of the routed netlist (search 9,349 cycles). ``make
-release13-forced-rtl`` and ``release13-forced-netlist`` run the strobe and clear
-cases with each copy's clear held asserted and held off, on the patched RTL and on
-the routed netlist, where the forced net is ``fix13_clear_<copy>``, the clear or
-``scan_en``. Both pass.
+register by register. The patched bench passes its twelve runs on the RTL and on the
+routed netlist (search 9,349 cycles). ``make release13-forced-rtl`` and
+``release13-forced-netlist`` pass the strobe and clear cases with each copy's clear
+held asserted and held off.
 
 Sign-off
 --------
 
-The whole run in the working build, ``make release13-signoff
-SIGNOFF_ARGS=--record``, took 26 minutes with the project's checks and wrote the
-figures to ``runs/signoff.csv``:
+``make release13-signoff SIGNOFF_ARGS=--record`` in the working build took 26
+minutes with the project's checks and wrote ``runs/signoff.csv``:
 
 .. code-block:: text
 
@@ -447,32 +388,28 @@ figures to ``runs/signoff.csv``:
    N/A   rebuilt levels faults record
    SIGNOFF OPEN ranging_modem_metal (not signed off): 29 passed; open: mutants
 
-The project checks passed, with only the spare coverage of release 1.2 listed open:
-scan shift through all eight chains, the four-state run, triplet spacing (11.34 um),
-utilization, the clock report, the chain lengths, the marked spare map (107 used
-spares, each driving the net the map gives, 44 of their inputs still tied), the mask
+The project checks passed with only release 1.2's spare coverage listed open. They
+cover scan shift, the four-state run, triplet spacing (11.34 um), utilization, the
+clock report, the chain lengths, the marked spare map (107 used spares), the mask
 change list and the path comparison. The eight stand-in mutant proofs pass on the
-patched copy (``make release13-mutant-proofs``). The hand-off (``make
-release13-handoff``) wrote and read back every view of release 1.2 from the release
-1.3 layout, with the marked spare map, the mask change list and the chain order. The
-LEF, the three Liberty models, the parasitics and the constraints read back without a
-fault (4,287 open spare outputs unannotated), the hand-off netlist is EQUIVALENT to
-the patched RTL, and the netlist bench gives 9,349 cycles.
+patched copy (``make release13-mutant-proofs``). ``make release13-handoff`` wrote
+every view of release 1.2 from the release 1.3 layout, with the spare map, the mask
+change list and the chain order, and read them back without a fault (4,287 open spare
+outputs unannotated). The hand-off netlist is EQUIVALENT to the patched RTL, and the
+netlist bench gives 9,349 cycles.
 
-The mutants are drawn from the patched RTL, and the six survivors are those of
-releases 1.1 and 1.2. The mutant item failed as before, here and in runs of it alone
-under the configurations of releases 1.0, 1.1 and 1.2 (``signoff run
-signoff/<configuration>.toml --only mutants``, signoff 1.6d, 7 to 10 minutes each).
-In each, the seven survivors' proofs (six of the draw, one of the control) were
-stopped at the 20-second limit with empty logs, while the 44 other proofs ended
-within a second. The four ``tool:`` rows stay.
+The six mutant survivors are those of releases 1.1 and 1.2. The mutant item failed in
+the same way when run alone under the configurations of releases 1.0, 1.1 and 1.2
+(``signoff run signoff/<configuration>.toml --only mutants``, signoff 1.6d, 7 to 10
+minutes each). Each time the seven survivors' proofs (six of the draw, one of the
+control) stopped at the 20-second limit with empty logs, while the 44 other proofs
+ended within a second. The four ``tool:`` rows stay.
 
-The release run followed in a clean checkout of commit a91ee68 beside the lock, with
-build/ empty: ``make release10-check release11-check release12-check
-release13-signoff release13-handoff release13-check``, 44 minutes, while a CI run
-shared the machine. Releases 1.0, 1.1 and 1.2 came out equal to their records, and
-the release 1.3 DEF and GDS equal to the working build's. The sign-off gave the same
-figures, with the record compared:
+The release run followed in a clean checkout of commit a91ee68 with build/ empty
+(``make release10-check release11-check release12-check release13-signoff
+release13-handoff release13-check``, 44 minutes, on a machine shared with a CI run).
+Releases 1.0, 1.1 and 1.2 matched their records, the release 1.3 DEF and GDS matched
+the working build's, and the sign-off gave the same figures with the record compared:
 
 .. code-block:: text
 
@@ -481,98 +418,80 @@ figures, with the record compared:
    SIGNOFF OPEN ranging_modem_metal (not signed off): 30 passed; open: mutants
 
 The project checks, the stand-in mutant proofs, the hand-off equivalence and the
-netlist bench passed as in the working build (path comparison: shift setup at the
-fast corner -0.0152 ns). The run's last step, ``release13-check``, failed, because
-commit a91ee68 still held the digests of the previous layout (the new record was
-written after the working build). With the record committed, ``make
-release13-check`` in the same checkout found the DEF and GDS equal to it
-(``runs/release-1.3.sha256``: DEF db7f0cac..., GDS 7e6b1457...).
+netlist bench passed again. The last step, ``release13-check``, failed because commit
+a91ee68 still held the previous layout's digests. With the new record committed,
+``make release13-check`` in the same checkout found the DEF and GDS equal to it
+(``runs/release-1.3.sha256``, DEF db7f0cac..., GDS 7e6b1457...).
 
 What failed on the way
 ----------------------
 
-- The first version of this release (commit 02407df) gated each counter's next state
-  with the clear: an inverter and NOR2, an XOR2 and OAI21, or a MUX2 at the end of
-  the parser's event logic and the carry chain. It took 94 spares, met every other
-  target and signed off OPEN like this one, but left func setup at +0.171 ns and
-  shift setup at +1.641 ns against +0.352 and +2.149 ns. Any gate there costs 0.3 ns
-  or more on paths that had 0.86 ns, and the crossing bound left the same paths
-  0.19 ns of room in ``shift``. Placements by bottleneck and by slack read worse.
-  This version takes the clear through the scan inputs instead.
-- The first scan-input patch gated all 16 bits of each copy at the scan input. The
-  dropped-tag bits, gated at the next state by a clear that ignored ``scan_en``, then
-  brought the clear's crossing from the parser into ``shift`` timing (+2.04 ns at
-  copy c's bit 5, 300 um from its spare). Gated by the clear ORed with ``scan_en``,
-  their next state is constant while shifting.
-- Routing the six event nets again whole, with their taps at the nearest island of
-  any type, cost the error counters 0.22 ns in ``shift`` (+2.096 ns at copy a's bit
-  10), because the net to a MUX2 43 um away grew from 5 to 51 um. Taps by nearest
-  cell, with an AOI22 or an inverter, NAND2 and OAI21 form beside each event's
-  driver, and the cut nets kept with a branch, brought it to +2.146 ns.
-- Keeping the wiring of every net that only gained pins shut in 96 pins, where a
-  cut-back wire still lay over the pin that its net had left, and then came back with
-  faults of the router's wiring check on two branches joined to pin-access patches.
-  Only held nets and the cut nets within 60 um of their spares keep their wiring now,
-  and a branch joins a path segment.
-- A mapping that placed a form by its first cell alone put copy c's bit 15 gate 106
-  um from its register (+0.145 ns), so the last cell of a form before a register now
-  counts too. The decode's first address tap of copy a, 107 um from a net with
-  0.69 ns, left the buffer words' path at +0.298 ns, and the tap of the inverse beside
-  a nearer cell fixed it.
-- The routing of the previous version left shift setup at the fast corner 23.7 ps
-  below release 1.2 (+5.4659 ns, first routing in the table under Timing), 3.7 ps
-  over the target. A rule of twice the spacing on every patch net (``create_ndr``, in
-  the scratch session) made the patch's wire half as long again (35.0 against
-  23.7 mm) through detours round the crowded sequencer. On the branches alone it
-  doubled the branch of ``_29123_`` (the track beside it is taken all along the row)
-  and left a branch overlapping its kept wire, which the wiring check found. Both
-  were dropped.
-- The blockages beside the worst paths' nets at first also blocked the branch of
-  ``_29123_``, which then ran 27 um round them (+5.4607 ns). With the box from a
-  branch's joint to its new pins left open, it gave +5.4689 ns, 0.7 ps short.
-- Allowing ``spare_i210a_inv0``, 1.4 um nearer than the AOI22, shortened the branch
-  but routed ``scan_en`` to the select's NAND2 beside bit 10's next-state net
-  (+5.4672 ns). ``spare_i210a_nor0``, 6 um nearer than ``spare_i210a_aoi0``, gave
-  +5.4744 ns with the same NAND2.
-- The new mapping took the tagger island's other flip-flop, ``spare_i072_dff1``. The
-  first whole run's frozen check found the clock-tree change there and none on the
-  listed ``dff0``, and the configuration's exception was corrected before the run
-  recorded here.
-- The path comparison read release 1.2's timing from that release's whole sign-off
-  run, which the clean-checkout release run does not make. In the first such run (at
-  commit de15c63) it found no reports, and the listed check took the failure for the
-  listed miss. It now reads a timing-only run of release 1.2 in a folder of its own,
-  and a listed check must reach its own verdict (``make listed-check-cases``).
+- The first version (commit 02407df) gated each counter's next state with the clear.
+  It took 94 spares, met every other target and signed off OPEN like this one, but
+  left func setup at +0.171 ns and shift setup at +1.641 ns against +0.352 and
+  +2.149 ns. Any gate there costs 0.3 ns or more on paths that had 0.86 ns, and the
+  crossing bound left them 0.19 ns of room in ``shift``. Placements by bottleneck and
+  by slack read worse, so the clear now goes through the scan inputs.
+- The first scan-input patch gated all 16 bits of each copy there. The dropped-tag
+  bits, gated at the next state by a clear that ignored ``scan_en``, brought the
+  clear's crossing into ``shift`` timing (+2.04 ns at copy c's bit 5, 300 um from its
+  spare). The clear now includes ``scan_en``, so their next state is constant while
+  shifting.
+- Rerouting the six event nets whole, with taps at the nearest island of any type,
+  cost the error counters 0.22 ns in ``shift`` (+2.096 ns at copy a's bit 10),
+  because the net to a MUX2 43 um away grew from 5 to 51 um. Taps by nearest cell on
+  cut nets kept with a branch brought it to +2.146 ns.
+- Keeping the wiring of every net that only gained pins shut in 96 pins under
+  cut-back wires and gave faults of the router's wiring check on two branches joined
+  to pin-access patches.
+- Mapping a form by its first cell alone put copy c's bit 15 gate 106 um from its
+  register (+0.145 ns). Copy a's first address tap, 107 um from a net with 0.69 ns,
+  left the buffer words' path at +0.298 ns.
+- The first routing in the table under Timing left shift setup at the fast corner
+  23.7 ps below release 1.2 (+5.4659 ns), 3.7 ps over the target. Twice the spacing
+  on every patch net (``create_ndr``) made the patch's wire half as long again (35.0
+  against 23.7 mm) round the crowded sequencer. On the branches alone it doubled the
+  branch of ``_29123_``, whose neighbouring track is taken along the whole row, and
+  left a branch overlapping its kept wire. Both rules were dropped.
+- The blockages at first also blocked the branch of ``_29123_``, which then ran 27 um
+  round them (+5.4607 ns). Opening the box from a branch's joint to its new pins gave
+  +5.4689 ns, 0.7 ps short.
+- ``spare_i210a_inv0``, 1.4 um nearer than the AOI22, shortened the branch but routed
+  ``scan_en`` to the select's NAND2 beside bit 10's next-state net (+5.4672 ns).
+  ``spare_i210a_nor0``, 6 um nearer than ``spare_i210a_aoi0``, gave +5.4744 ns with
+  the same NAND2.
+- The first whole run's frozen check found the clock-tree change on
+  ``spare_i072_dff1``, which the new mapping took, and none on the listed ``dff0``.
+  The exception was corrected before the run recorded here.
+- The path comparison first read release 1.2's whole sign-off run, which the
+  clean-checkout release run does not make. In the first such run (at commit
+  de15c63) it found no reports, and the listed check took the failure for the listed
+  miss. It now reads a timing-only run of release 1.2 in its own folder, and a listed
+  check must reach its own verdict (``make listed-check-cases``).
 - Two make targets run side by side both rewrote the layout's input digest and
-  started the metal stage again in one folder. Both were stopped, and the stage rerun
+  restarted the metal stage in one folder. Both were stopped, and the stage rerun
   alone gave the same DEF as the sign-off (SHA-256 5596820e...).
-- Kept from the first version: two spares whose outputs lie under Metal2 of nets with
-  Metal5 wiring are passed over (``eco/release-1.3/cut_nets.txt``), the clear buffers
-  sit beside the decode, the stage reads ``constraints/func.sdc`` again on the
-  patched netlist, and the path comparison keeps each endpoint's least slack.
 
 Open
 ----
 
 - Shift setup at the fast corner meets the 0.02 ns target with 4.8 ps to spare. The
-  routings tried for this release moved that path by up to 3 ps through the coupling
-  of single patch wires.
+  routings tried moved that path by up to 3 ps through the coupling of single patch
+  wires.
 - Copy a's bit-8 select uses ``spare_i210a_nor0``, whose tie net has Metal5 and Via4
-  (allowed in the cut table, against G3's preference for nets without them). Only its
-  lower-metal stub changes.
-- The blockages keep patch wires off the nets of the paths that release 1.2's
-  sign-off reports (five a path group), not off every path within 0.1 ns of the
-  worst, and tracks beside those nets stay open within 1 um of a patch pin.
-- No SIGNOFF PASS: the mutant item is a ``tool:`` row under the new configuration's
-  name (the 20-second CPU limit on each survivor's proof).
+  (allowed in the cut table, against G3's preference). Only its lower-metal stub
+  changes.
+- The blockages cover the nets of the paths that release 1.2's sign-off reports (five
+  a path group), not every path within 0.1 ns of the worst, and leave tracks open
+  within 1 um of a patch pin.
+- There is no SIGNOFF PASS. The mutant item is a ``tool:`` row under the new
+  configuration's name (the 20-second CPU limit on each survivor's proof).
 - Release 1.2's spare coverage row stays as it is (11 registers beyond 100 um).
-- Copy b's bit 13 and copy c's bit 15 keep the clear at the next state, because
-  their scan links carry Metal5. A cut-back of a held link, which the stage can do
-  for tie nets, was not tried for them.
-- Each copy's clear now depends on the shared ``scan_en`` tree, which is low in
-  operation. A transient on that tree reaches the three copies' clears at once, as it
-  already reached every register's scan enable. The triplet spacing check leaves the
-  tree out for that reason, and no test injects such a transient.
+- Copy b's bit 13 and copy c's bit 15 keep the clear at the next state because their
+  scan links carry Metal5. Cutting back a held link was not tried.
+- Each copy's clear depends on the shared ``scan_en`` tree, which is low in
+  operation. A transient on it reaches all three copies' clears at once, as it
+  already reached every scan enable, and no test injects one.
 
 Not checked
 -----------
@@ -583,15 +502,14 @@ Not checked
   has no bench case.
 - A packet error in the clear's cycle cannot happen at the ports, so the bench forces
   it on all three copies.
-- ``make metal-fix-case`` runs the stage on a small patch of the release 1.2
-  database, with a tie net that has Metal5 cut back. The stage's second routing of a
-  net that breaks an antenna rule (on Metal3 and Metal4) has no small case and was
-  not needed in this release. No case makes a patch wire meet a blockage, so the rule
-  that such a violation counts was not seen to fire.
+- ``make metal-fix-case`` runs the stage on a small patch of the release 1.2 database
+  with a Metal5 tie net cut back. The stage's second routing of a net that breaks an
+  antenna rule (on Metal3 and Metal4) has no small case and was not needed here. No
+  case makes a patch wire meet a blockage, so that rule was not seen to fire.
 - The kit's extra DRC rules and the density check, ATPG and the drop at the chip's
   level, as for the earlier releases.
-- The stricter antenna deck of the kit notes (the kit's deck with every gate taken as
-  without a diode) ran once by hand on the release 1.3 GDS, outside the flow, with no
-  violation, in 19.6 minutes on one core. The same deck on a small layout with a
-  3,500 um2 Metal1 plate on one gate reported seven (Ant.b, Metal1 to TopMetal2). It
-  was not run on the earlier releases.
+- The stricter antenna deck of the kit notes (every gate taken as without a diode)
+  ran once by hand on the release 1.3 GDS, outside the flow, with no violation, in
+  19.6 minutes on one core. On a small layout with a 3,500 um2 Metal1 plate on one
+  gate it reported seven (Ant.b, Metal1 to TopMetal2). It was not run on the earlier
+  releases.
