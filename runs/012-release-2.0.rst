@@ -26,9 +26,29 @@ report is ``build/release-2.0/signoff/report.json`` and its log
    figures: ... power_mw=35.869 period_ns=7.52 setup_slack_ns=0.27901 hold_slack_ns=0.081416 ...
    SIGNOFF OPEN ranging_modem_low_power (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
 
-A run of ``make release10-check release11-check release12-check release13-check
-release20-signoff release20-handoff release20-check`` in a clean checkout of commit
-546088e has been started.
+A clean checkout of commit ee0ab56 then ran ``make release10-check release11-check
+release12-check release13-check release20-signoff release20-handoff release20-check``
+in 75 minutes with eight threads. Releases 1.0 to 1.3 rebuilt to their recorded
+digests, and the release 2.0 layout rebuilt to the DEF and GDS recorded in
+``runs/release-2.0.sha256``. Its sign-off gave the same figures as the recorded run:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1788 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent); ... [open: tool: ...]
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=35.869 period_ns=7.52 setup_slack_ns=0.27901 hold_slack_ns=0.081416 ...
+   SIGNOFF OPEN ranging_modem_low_power (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+   clock_compare: mean arrival at the port registers within 0.100 ns of the release before (clk_core +0.069 clk_fabric +0.096)
+   triplet_spacing: every pair of copies at least 10.00 um apart (smallest 11.34 um)
+   spare_coverage: every register within 100.00 um of an island, worst u_track.u_loop_tmr_a/state[37]$_DFF_PN0_ 92.60 um from island i169a (tmr_west_a)
+   mutant proofs: 10 passed, 0 failed
+   layout_digest: the DEF and GDS equal the record runs/release-2.0.sha256
+
+The project's own checks, the mutant proofs, the hand-off with its read-backs and
+equivalence (EQUIVALENT) and ``make release20-check`` all passed, and the command
+exited with status 0. The nine survivors' proofs were again stopped by the command's
+20-second CPU limit with empty logs.
 
 The estimate
 ------------
@@ -542,6 +562,11 @@ What failed on the way
   the triplet spacing failed at 0.00 um, and the hand-off stopped at its spacing
   report. The regions were corrected (section Triplet spacing) and the layout made
   again.
+- The first clean-checkout run, at commit 546088e, rebuilt releases 1.0 to 1.3 to
+  their digests and gave the same sign-off verdict, but the clock comparison
+  stopped there (exit status 2): it read release 1.3's parasitics from a release
+  1.3 sign-off, which a clean checkout has not run. Since ee0ab56 the comparison
+  extracts them with ``signoff --only parasitics`` when they are missing.
 - The enables that synthesis would not gate stayed ungated after every setting
   tried (section Synthesis and the enables left ungated). The final layout meets the
   goal with 1.0 mW to spare.
