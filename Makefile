@@ -10,7 +10,7 @@ include flow/views.mk
 include flow/handoff.mk
 include flow/mutant_proofs.mk
 
-.PHONY: all ci model-check bench function
+.PHONY: all ci ci-checks model-check bench function
 
 all: place
 
@@ -27,9 +27,17 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # CONTINUOUS INTEGRATION
-ci: model-check function mutant-proofs mutant-proof-cases views-abstract-cases place flow-checks flow-check-cases equiv flow-early \
-	release11-model release11-bench functional-patch-cases layout-digest-cases spare-island-cases spare-check-cases compare-paths-cases \
-	release13-model release13-bench release13-forced-rtl metal-patch-cases metal-diff-cases mask-change-cases marked-map-cases \
+# The three bench runs take most of the time and write only their own folders, so
+# they run side by side first. The other checks follow one at a time.
+CI_BENCHES = function release11-bench release13-bench
+
+ci:
+	$(MAKE) --no-print-directory --output-sync=target -j3 $(CI_BENCHES)
+	$(MAKE) --no-print-directory -j1 ci-checks
+
+ci-checks: model-check mutant-proofs mutant-proof-cases views-abstract-cases place flow-checks flow-check-cases equiv flow-early \
+	release11-model functional-patch-cases layout-digest-cases spare-island-cases spare-check-cases compare-paths-cases \
+	release13-model release13-forced-rtl metal-patch-cases metal-diff-cases mask-change-cases marked-map-cases \
 	chain-length-cases own-check-cases listed-check-cases path-nets-cases \
 	release20-model release20-synth release20-synth-equiv release20-gate-check release20-copy-proofs copy-proof-cases gate-check-cases \
 	scan-gate-cases power-estimate-cases power-breakdown-cases spare-floorplan-cases start-utilization-cases release20-own-check-cases \
