@@ -48,7 +48,11 @@ digests, and the release 2.0 layout rebuilt to the DEF and GDS recorded in
 The project's own checks, the mutant proofs, the hand-off with its read-backs and
 equivalence (EQUIVALENT) and ``make release20-check`` all passed, and the command
 exited with status 0. The nine survivors' proofs were again stopped by the command's
-20-second CPU limit with empty logs.
+20-second CPU limit with empty logs. The mutant item of the earlier releases was
+tried again in a fresh clone of commit 68b515f, under release 1.0's configuration
+(CI's function run) and with ``signoff run --only mutants`` under those of releases
+1.1 and 1.3. Each gave 24 of 30 caught, and every one of the seven survivors' proofs
+stopped at the same limit with an empty log, so their ``tool:`` rows stand.
 
 The estimate
 ------------
