@@ -797,11 +797,15 @@ behaviour is in the interface note (Ranging modem interface, Resets). In short:
 
 - A core reset alone clears the sequencer, the configuration, the valid bits of the
   schedule and link table, the search and tracking state and the time-tag count. The
-  frame bus keeps running. ``link_in_ready`` falls within three fabric cycles and
-  ``link_out_valid`` at once, and a packet being sent may be cut. The payload
+  frame bus keeps running. ``link_in_ready`` and ``link_out_valid`` are low from the
+  third fabric edge after the fall, and a packet being sent may be cut. The payload
   processor must then load the schedule and the link table again.
-- A fabric reset alone clears the fabric halves of both FIFOs. Configuration, tables
-  and the running slot are kept, and new packets wait in the core's queues.
+- A fabric reset alone clears the fabric halves of both FIFOs. The core takes inbound
+  words for two more core edges. Configuration, tables and the running slot are kept,
+  and new packets wait in the core's queues.
+
+Each domain takes the other's reset through a two-stage synchronizer on its own clock,
+for the assertion as well as the release.
 
 The reset pins have no clocked budget. They are bounded to the synchronizers as in
 the table of budgets and have no hold relation, so the chip may drive them from any domain.

@@ -592,15 +592,22 @@ samples the strobe at the next edge.
 A core reset alone clears the sequencer, the configuration registers, the valid bits,
 the search and tracking state and the time-tag count. It leaves the frame pipeline
 running, so ``frame_out`` keeps following ``frame_in``. The core half of each FIFO
-stops, and the words in both FIFOs are discarded. ``link_in_ready`` falls within
-three fabric cycles of the reset and stays low until the core has left reset and
-the inbound FIFO is empty again. ``link_out_valid`` falls at once and stays low until
-a new packet is sent. An outbound packet that was being sent is cut, and the receiver
-must discard words up to the next first word.
+stops, and the words in both FIFOs are discarded. The fabric half sees the reset at
+the second ``clk_fabric`` edge after ``rst_core_n`` falls, however short the reset is.
+Until then it works as before: at the first and second edges a word can still be
+taken on ``link_in``, and is discarded with the rest, and ``link_out`` can still offer
+words of the packet being sent. From the third edge on, ``link_in_ready``
+is low until the core has left reset and the inbound FIFO is empty again, and
+``link_out_valid`` is low until a new packet is sent. An outbound packet that was
+being sent is cut, and the receiver must discard words up to the next first word.
 
 A fabric reset alone clears the fabric half of both FIFOs. ``link_in_ready`` and
-``link_out_valid`` are low during it. The core sees the reset through a synchronizer.
-The parser drops the packet it had open, the outbound arbiter drops the packet it was
+``link_out_valid`` are low during it. The core sees the reset at the second
+``clk_core`` edge after ``rst_fabric_n`` falls. Until then it works as before: the
+parser still takes a word at the first and second core edges after the fall if the
+inbound FIFO holds one and the parser is free, and takes none from the third edge on.
+A write whose last word it takes at one of those two edges is carried out. The parser
+then drops the packet it had open, the outbound arbiter drops the packet it was
 sending if any of its words had entered the FIFO (a packet not yet started stays
 queued), and both FIFOs are emptied. Configuration, tables and the running slot are
 kept, and packets made while the fabric is in reset wait in the core's queues.
@@ -609,10 +616,14 @@ After either reset, the parser discards inbound words up to the next word with
 ``link_in_first`` high. A word that is offered in the first cycle after a reset ends
 is taken if ``link_in_ready`` is high in that cycle, and is treated like any other.
 
-The FIFO pointers are never cleared asynchronously by the other domain's reset. The
-half that is in reset stops, and the running half empties the FIFO by moving its
-pointer to the other's. Both pointers are cleared only while both domains are in
-reset. A word is therefore never changed under a reader that is not in reset.
+Each domain takes the other's reset only through a two-stage synchronizer on its own
+clock, for the assertion as well as the release, so no register of a running domain
+sees the other's reset between its clock edges. The half of a FIFO that is in reset
+stops, and the running half empties the FIFO by moving its pointer to the other's.
+Both pointers are cleared only while both domains are in reset. A word is therefore
+never changed under a reader that is not in reset. As for the crossings under Read
+replies, each edge given here can come one edge later in silicon when the reset
+falls close to an edge of the receiving clock.
 
 Test mode
 ---------
@@ -620,7 +631,9 @@ Test mode
 With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins act
 directly, and all SRAM enables are held low, so shifting cannot write a table or a
 bank. A reset in test mode clears what it clears in functional mode, at once, and
-a pulse shorter than a clock period is enough. Packets are still parsed in test mode,
+a pulse shorter than a clock period is enough. The one exception is the link: each
+FIFO half's control and the ``link_out`` register then follow their own domain's
+reset alone, so a core reset does not clear ``link_out_valid``. Packets are still parsed in test mode,
 but their table writes leave the SRAMs unchanged. Read requests are answered with the
 latency given under Read replies. With ``scan_en`` high all clock gates are open.
 Eight scan chains run from

@@ -635,7 +635,10 @@ Clocks, resets and scan
 -----------------------
 
 ``clk_core`` clocks everything but the fabric halves of the two FIFOs. Each crossing
-is a Gray pointer or a two-stage synchronizer behind the ``sync_cell`` wrapper. Clock
+is a Gray pointer or a two-stage synchronizer behind the ``sync_cell`` wrapper, and so
+is each domain's view of the other's reset, for its assertion as well as its release.
+A core reset can be shorter than a fabric cycle, so it first clears a ``clk_fabric``
+stage that holds it for that synchronizer. Clock
 gates are sg13g2_slgcp_1 behind ``clock_gate``, with the test enable on ``scan_en``,
 one for each of ``u_loader``, ``u_transform``, ``u_peak`` and ``u_track``. Reset
 behaviour is given in the interface note.
