@@ -791,7 +791,8 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a two-stage
 synchronizer in their domain. The chip may assert either at any time and in any
-order, and needs no sequencing between them. Both clocks must run during a reset,
+order, and needs no sequencing between them. A reset may be asserted while the
+clocks are stopped, as at power-up, but both clocks must run before it is released,
 because the release and the flushing of the FIFOs take clock edges. The full
 behaviour is in the interface note (Ranging modem interface, Resets). In short:
 

@@ -579,7 +579,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage synchronizer in
-its domain. Both clocks are expected to run during a reset.
+its domain. Both clocks are expected to run during a reset. A reset may also be
+asserted while the clocks are stopped, as at power-up. Its clear acts at once, and both
+clocks must run before it is released.
 
 The core leaves reset at the second ``clk_core`` edge after ``rst_core_n`` rises, so it
 first samples ``epoch_strobe`` out of reset at the third. The strobe sampled at the second
