@@ -240,11 +240,17 @@ of the capture window; an index ``m`` of 1,024 or more is an advance of ``2048 -
 samples.
 
 The time tag gives the tracking channel's phases latched two core cycles after
-the cycle in which ``epoch_strobe`` is sampled high. The epoch count is the number of
+the cycle in which ``epoch_strobe`` is sampled high. The latched code phase is the one
+that the channel applies to a sample given in that latch cycle, so the delay from a
+port sample to its code phase is zero core cycles. The epoch count is the number of
 strobes since the core reset, modulo 65,536, counting the one that made the tag, so
-the first tag carries 1. Tracking valid is high when the channel is tracking the
-burst of the slot named in the header and its lock indicator is set. Without it the
-phases are whatever the stopped channel holds.
+the first tag carries 1. The slot is the one that runs in the latch cycle, or in idle
+the last one that ran, as in ``STATUS.slot``. Tracking valid is high when the channel
+is tracking the burst of the slot named in the header and its lock indicator is set.
+Outside tracking the phases are those of the stopped channel. If the burst's last
+sample is given in cycle ``X``, the channel stops in cycle ``X+1`` and holds the phases
+of that cycle until the next alignment. Tracking valid is low from cycle ``X+2``.
+After a core reset the phases read zero until the first alignment.
 
 Strobe pulses (release 1.3): a pulse of any width makes exactly one tag, in its first
 high cycle, the one in which the strobe is sampled high after it was sampled low at the
@@ -287,6 +293,7 @@ Each FIFO holds eight words. The search result and read data queues hold one
 packet each. Packets are never interleaved. When more than one packet is waiting at a packet
 boundary, a time tag goes first, then a search result, then read data. Packets of one
 kind leave in the order in which they were made. The time-tag queue holds four tags.
+A tag keeps its place until its last word has entered the outbound FIFO.
 A tag that finds it full is dropped, and the epoch count of the next tag shows the
 gap. The search result and read data queues stall the sequencer and the parser when
 full, and no result or reply is lost.
@@ -299,7 +306,9 @@ edge at which the parser takes the request's header to the edge at which the
 ``READ_DATA`` header enters the outbound FIFO. It grows only by the waits given below,
 for the table, the reply buffer and the outbound path. Core edges are numbered here,
 and cycle ``n`` is the core cycle that starts at edge ``n``. The parser asks for the
-table in the cycle that starts at the edge that took the header (cycle ``T``).
+table in the cycle that starts at the edge that took the header (cycle ``T``). A
+``SCHEDULE_WRITE`` or ``LINK_WRITE`` asks for its table in the cycle that starts at the
+edge that took its last word.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +368,9 @@ last word and ``G`` the cycle in which the table was granted.
 A reply also waits while the reply buffer holds an earlier reply that has not yet
 entered the outbound FIFO, and behind the packets that go ahead of it in the outbound
 order. The payload words of a ``SCHEDULE_WRITE`` or ``LINK_WRITE`` wait in the same way,
-because they share that buffer.
+because they share that buffer. While the parser waits for a table or the reply buffer,
+it holds the word it has taken and takes no other, so ``link_in`` takes at most eight
+words behind it.
 
 Both crossings add a fixed number of edges. A word taken on ``link_in`` at a
 ``clk_fabric`` edge reaches the parser at the third ``clk_core`` edge after it, and the
@@ -407,7 +418,8 @@ The configuration registers are triplicated and voted. Their reset value is zero
 ``run`` set to one starts the schedule at slot 0 when the sequencer is idle. The
 schedule runs slot 0 to ``last_slot`` and starts again at slot 0. Clearing ``run``
 stops the sequencer at the end of the current slot. A write of ``last_slot`` while
-running takes effect at the next slot boundary. ``STATUS`` counters saturate at 255
+running takes effect at the next slot boundary. If the slot that ends is at or beyond
+``last_slot``, slot 0 follows. ``STATUS`` counters saturate at 255
 and are cleared by the core reset and, from release 1.3, by a write to ``STATUS``
 (below). A write to an undefined address is accepted and has no effect, and so is a
 write to ``STATUS`` in releases 1.0 to 1.2.
@@ -458,7 +470,7 @@ Tables
 Schedule entry
 ~~~~~~~~~~~~~~
 
-One 32-bit word for each of the 256 slots.
+One 32-bit word for each of the 256 slots. Bits not named are stored as written.
 
 .. list-table::
    :header-rows: 1
@@ -524,7 +536,7 @@ skips a slot whose entry or record is not valid and reports it with the
 report has ``invalid_entry`` alone and names link 0. A slot whose link record is not
 valid also has ``short_guard`` set when its guard is short. A slot whose schedule entry
 is not valid ends at once, after its report; one whose link record is not valid keeps
-its guard and burst time.
+its guard and burst time, and so does a slot with a short guard.
 
 Requests that meet
 ------------------

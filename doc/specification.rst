@@ -372,10 +372,15 @@ A slot whose channel did not track writes nothing back.
 The slot's timing in detail:
 
 - The guard starts in the cycle after the last record word arrives and lasts
-  ``guard`` cycles. Burst sample 0 is the first sample after it.
+  ``guard`` cycles. Burst sample 0 is the first sample after it. At a run start, with
+  ``P`` as in the interface note (Ranging modem interface, section Read replies), the
+  guard's first cycle is ``P+13``, so burst sample 0 is the first sample in cycle
+  ``P+13+guard`` or later.
 - Capture starts at the first sample whose burst index is at least
   ``capture_offset`` once the code spectrum is ready, so a late spectrum cannot hang
   the slot. A window that does not fit in the burst still completes with its search.
+  It takes its remaining samples after the burst's end, also when it starts after the
+  burst's end.
 - Tracking is armed only if the burst has not ended when the detection is known. The
   write-back writes word 3 alone, under one grant; words 0 to 2 are left as loaded.
 - A slot whose schedule entry is not valid reads no record and reports link 0. A short
@@ -389,8 +394,9 @@ Tracking
 --------
 
 The tracking channel has a carrier NCO (32-bit phase and a 16-bit cycle count) and a
-code NCO (10-bit chip count, 0 to 1,022, and a 32-bit fraction). Both advance in each
-core cycle while the channel tracks and hold otherwise.
+code NCO (10-bit chip count, 0 to 1,022, and a 32-bit fraction). The cycle count is
+bits 47:32 of a 48-bit phase to which the sign-extended step is added. Both advance in
+each core cycle while the channel tracks and hold otherwise.
 
 Alignment
 ~~~~~~~~~
@@ -401,7 +407,8 @@ detected search, with the signed lag ``l`` (the peak index, less 2,048 when it i
 of the capture window satisfies ``(s - l) mod 2046 = 0``. That sample is chip 0 of the
 code: the channel starts there with chip count 0, fraction 0, the code generator at
 its start state, the carrier phase and cycle count at zero, and the carrier integrator
-and code correction from word 3 of the record. The wait is at most one code period.
+and code correction from word 3 of the record. The lock counter and the six
+accumulators start at zero. The wait is at most one code period.
 
 Correlators
 ~~~~~~~~~~~
@@ -426,6 +433,9 @@ the ``LOOP`` register, less one each for the carrier while not locked:
 - ``code_correction += e_code >>> (code_shift + 4)``
 - ``code_step = CODE_STEP + (carrier_step >>> 11) + code_correction + (e_code >>> code_shift)``
 
+The loop shifts truncate rather than round. Not locked is judged on the lock count
+before the dump's own update.
+
 The update of a dump takes effect in three steps: the lock count and carrier
 integrator change in the fifth cycle after the wrap cycle, the carrier step and code
 correction in the sixth, and the code step in the seventh. Each NCO advances with
@@ -433,12 +443,18 @@ the step it holds in the same cycle.
 
 The code loop has a proportional path beside its integrator, because an integrator
 alone on the code rate makes a loop that swings by half a chip instead of settling.
-The discriminator is not normalized, so the loop gain follows the signal amplitude:
-``code_shift`` near ``log2(A) - 3`` for a widened amplitude ``A`` settles within about
-0.08 chip in seven code periods (6 at a quarter of full scale). With two samples a chip
-the early-minus-late output is blind over a band about 0.4 chip wide, and a residual of
-about 0.05 chip remains. The proportional term is zero until the first dump and is not
-carried over in word 3.
+The discriminator is not normalized, so the loop gain follows the signal amplitude,
+and ``code_shift`` is set near ``log2(A) - 3`` for a widened amplitude ``A`` (6 at a
+quarter of full scale). The search resolves the lag to a sample, so the aligning
+sample can lie up to about half a chip into chip 0 and the channel starts that far
+behind the signal. With two samples a chip the early-minus-late output changes little
+over such an offset, and the loop pulls it in only slowly. From the seventh code
+period after the alignment on, the latched code phase lay between 0.42 chip behind and
+0.05 chip ahead of the code phase of the sample given in the latch cycle. This was
+measured on the release 3.0 RTL in 48 bursts at a quarter of full scale with
+``code_shift`` 6, rectangular chips at 20.46 Msps, no noise and no Doppler, and the
+aligning sample at random points of its chip. The proportional term is zero until the
+first dump and is not carried over in word 3.
 ``CODE_STEP = 330357259`` is 10.23 MHz in chips per core cycle times 2^32. The shift of
 11 scales carrier Doppler to code Doppler for the crosslink carrier. The lock counter
 counts up to 15 when ``|IP| > 2 |QP|`` and down to 0 otherwise; the channel is locked
