@@ -66,3 +66,4 @@ include flow/release30_upset.mk
 include flow/release30_power.mk
 include flow/release30_proofs.mk
 include flow/release30_docs.mk
+include flow/tracking_figures.mk
