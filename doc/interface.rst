@@ -250,7 +250,9 @@ is tracking the burst of the slot named in the header and its lock indicator is 
 Outside tracking the phases are those of the stopped channel. If the burst's last
 sample is given in cycle ``X``, the channel stops in cycle ``X+1`` and holds the phases
 of that cycle until the next alignment. Tracking valid is low from cycle ``X+2``.
-After a core reset the phases read zero until the first alignment.
+After a core reset the phases read zero until the first alignment. The delay and the
+cycles at the burst end were measured at the ports of the release 3.0 RTL
+(``make tracking-figures``).
 
 Strobe pulses (release 1.3): a pulse of any width makes exactly one tag, in its first
 high cycle, the one in which the strobe is sampled high after it was sampled low at the

@@ -453,8 +453,8 @@ period after the alignment on, the latched code phase lay between 0.42 chip behi
 0.05 chip ahead of the code phase of the sample given in the latch cycle. This was
 measured on the release 3.0 RTL in 48 bursts at a quarter of full scale with
 ``code_shift`` 6, rectangular chips at 20.46 Msps, no noise and no Doppler, and the
-aligning sample at random points of its chip. The proportional term is zero until the
-first dump and is not carried over in word 3.
+aligning sample at random points of its chip (``make tracking-figures``). The
+proportional term is zero until the first dump and is not carried over in word 3.
 ``CODE_STEP = 330357259`` is 10.23 MHz in chips per core cycle times 2^32. The shift of
 11 scales carrier Doppler to code Doppler for the crosslink carrier. The lock counter
 counts up to 15 when ``|IP| > 2 |QP|`` and down to 0 otherwise; the channel is locked

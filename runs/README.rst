@@ -131,3 +131,11 @@ followed.
      - 0 router violations
      - 0 (extra rules off)
      - 989,891 cells; 57.8% (51.0% at the start)
+   * - 015-tracking-figures (release 3.0 RTL, 145 bursts)
+     - RTL simulation at the ports: the tag's code-phase range from period 7 (-0.415 to +0.044 chip, rectangular chips), a delay of 0 core cycles, the stop in ``X+1`` and tracking valid low from ``X+2``
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
