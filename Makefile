@@ -67,3 +67,4 @@ include flow/release30_power.mk
 include flow/release30_proofs.mk
 include flow/release30_docs.mk
 include flow/release31.mk
+include flow/tracking_figures.mk
