@@ -51,6 +51,9 @@ release31-bench: $(R31)/src.done
 $(addprefix release31-,$(filter-out src model bench,$(R31_STAGES))):
 	$(R31_MAKE) $(patsubst release31-%,release20-%,$@)
 
+# The [frozen] table and the clock comparison read the routed release 3.0 layout
+release31-signoff release31-own-checks: release30-layout
+
 # EARLY CHECK
 release31-early: release31-synth
 	signoff run $(R31_CONFIG) --early $(R31_NETLIST) --out $(R31)/signoff-early
