@@ -97,7 +97,7 @@ Second round
      - serious
      - A reset of one domain cleared the other domain's FIFO half asynchronously, so a word could change while the running side captured it.
      - No FIFO pointer is cleared by the other domain's reset. The half in reset stops, the running half empties the FIFO by moving its own pointer, and both are cleared only while both domains are in reset. Each domain takes the other's reset, its assertion too, only through a two-stage synchronizer on its own clock, so the FIFO controls, the ``link_out`` register and the parser and arbiter see it on their own clock edges (release 3.1).
-     - ``+test=resets``; ``+test=testmode`` (reset pulses at every fabric phase); ``+test=reset_edges`` (a write whose last word reaches the parser at the first core edge after a fabric reset falls, and the edges of each side); sign-off crossings with the acknowledges listed as reset crossings
+     - ``+test=resets``; ``+test=testmode`` (reset pulses at every fabric phase); ``+test=resets`` with its ``reset_edges`` part (a write whose last word reaches the parser at the first core edge after a fabric reset falls, and the edges of each side) and the port checks of every run; sign-off crossings with the acknowledges listed as reset crossings
    * - S3
      - serious
      - The packet parser was single, so one upset in its state could write the same false value into all three configuration copies.
