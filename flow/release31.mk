@@ -16,7 +16,8 @@ R31_NETLIST = $(R31)/synth/ranging_modem.v
 R31_SIGNOFF = $(R31)/signoff
 R31_REPORTS = $(R31)/reports
 
-R31_SURVIVORS = tests/cases/mutant_proofs/survivors_release31.toml
+# The draw on the release 3.1 sources leaves release 3.0's seven survivors
+R31_SURVIVORS = tests/cases/mutant_proofs/survivors_release30.toml
 
 R31_OWN_CHECKS = release20-listed-checks release20-routed-gates release20-floorplan-check release20-chain-order \
 	release31-clock-compare release20-gating-checks release31-sram-reads
