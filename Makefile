@@ -46,7 +46,8 @@ ci-checks: model-check mutant-proofs mutant-proof-cases views-abstract-cases pla
 	scan-gate-cases power-estimate-cases power-breakdown-cases spare-floorplan-cases start-utilization-cases release20-own-check-cases \
 	release20-mutant-proof-cases release20-sdc-cases \
 	release31-synth release31-synth-equiv release31-early release30-copy-proofs release30-unit-proofs unit-proof-cases \
-	release30-forced-upset forced-upset-cases path-classes-cases release30-estimate-cases tracking-figures-cases
+	release30-forced-upset forced-upset-cases path-classes-cases release30-estimate-cases tracking-figures-cases \
+	release31-reset-edges-case
 include flow/release11.mk
 include flow/release12.mk
 include flow/spare_checks.mk

@@ -110,3 +110,32 @@ $(R31_PICTURE)/points.txt: release31-classes flow/report_class_paths.tcl scripts
 runs/014-release-3.1.png: $(R31_PICTURE)/points.txt $(R31_FINAL)/6_final.def scripts/path_picture.py scripts/layout_picture.py
 	$(KLAYOUT_PYTHON) scripts/path_picture.py --paths $(R31_PICTURE)/paths.txt --points $< --def $(R31_FINAL)/6_final.def \
 		$(foreach l,$(FLOORPLAN_LEFS),--lef $(l)) --title 'Release 3.1' --out $@ --width 720
+
+# THE RESET PART BEFORE AND AFTER THE PATCH
+# Release 3.1's bench on release 3.0's RTL must lose the write whose last word
+# reaches the parser at the first core edge after the fabric reset falls, and on
+# release 3.1's RTL must pass. The part alone runs in about a minute.
+R31_RESET_CASE = $(R31)/reset-edges-case
+R31_RESET_MESSAGE = DETECT reads 00000000 after the fabric reset, expected 00000016
+
+# Arguments: source folder, output folder
+define reset_edges_run
+	@mkdir -p $(2)
+	@printf '%s\n' $(KIT_MODELS)/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell.v $(addprefix $(1)/,$(RTL_FILES)) \
+		$(foreach m,$(SRAMS),tb/models/$(m).v) $(1)/tb/ranging_modem_tb_pkg.sv $(1)/tb/ranging_modem_tb.sv > $(2)/files.f
+	$(SIM_RUN) ranging_modem_tb $(2)/files.f +test=reset_edges > $(2)/sim.log 2>&1; \
+		grep -h '^BENCH' $(2)/sim.log || { echo "reset edges: no verdict in $(2)/sim.log"; tail -5 $(2)/sim.log; exit 1; }
+endef
+
+.PHONY: release31-reset-edges-case
+release31-reset-edges-case: $(R31)/src.done
+	@rm -rf $(R31_RESET_CASE) && mkdir -p $(R31_RESET_CASE)/before
+	cp -r $(R31_SRC)/rtl $(R31_SRC)/tb $(R31_RESET_CASE)/before/
+	patch -p1 -R -s -d $(R31_RESET_CASE)/before --no-backup-if-mismatch < eco/release-3.1/rtl.patch
+	$(call reset_edges_run,$(R31_RESET_CASE)/before,$(R31_RESET_CASE)/before-run)
+	@grep -q '^BENCH FAIL' $(R31_RESET_CASE)/before-run/sim.log || { echo "FAIL: release 3.0's RTL passed the reset part"; exit 1; }
+	@grep -q '$(R31_RESET_MESSAGE)' $(R31_RESET_CASE)/before-run/sim.log \
+		|| { echo "FAIL: release 3.0's RTL failed the reset part without the lost write"; exit 1; }
+	@echo "ok: release 3.0's RTL rejected: $$(grep -h -m1 '$(R31_RESET_MESSAGE)' $(R31_RESET_CASE)/before-run/sim.log)"
+	$(call reset_edges_run,$(R31_SRC),$(R31_RESET_CASE)/after-run)
+	@grep -q '^BENCH PASS' $(R31_RESET_CASE)/after-run/sim.log || { echo "FAIL: release 3.1's RTL failed the reset part"; exit 1; }
