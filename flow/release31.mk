@@ -20,7 +20,7 @@ R31_REPORTS = $(R31)/reports
 R31_SURVIVORS = tests/cases/mutant_proofs/survivors_release30.toml
 
 R31_OWN_CHECKS = release20-listed-checks release20-routed-gates release20-floorplan-check release20-chain-order \
-	release31-clock-compare release20-gating-checks release31-sram-reads
+	release31-clock-compare release20-gating-checks release31-sram-reads release31-reset-paths
 
 R31_MAKE = $(MAKE) --no-print-directory R20=$(R31) R20_MAKEFILES="flow/release20.mk flow/release30.mk flow/release31.mk" \
 	R20_PATCHES="$(R31_PATCHES)" R20_CONFIG=$(R31_CONFIG) \
@@ -139,3 +139,44 @@ release31-reset-edges-case: $(R31)/src.done
 	@echo "ok: release 3.0's RTL rejected: $$(grep -h -m1 '$(R31_RESET_MESSAGE)' $(R31_RESET_CASE)/before-run/sim.log)"
 	$(call reset_edges_run,$(R31_SRC),$(R31_RESET_CASE)/after-run)
 	@grep -q '^BENCH PASS' $(R31_RESET_CASE)/after-run/sim.log || { echo "FAIL: release 3.1's RTL failed the reset part"; exit 1; }
+
+# PATHS FROM THE FAR-RESET SYNCHRONIZERS
+# The worst setup and hold path from each synchronizer that gives one domain
+# the other's reset, through the clear pins as well, with the sign-off
+# extraction, at the slow and fast corners
+# Arguments: database, sign-off folder, constraints, output folder, corners
+define reset_paths
+	@mkdir -p $(4)
+	@for corner in $(5); do \
+		case $$corner in slow) name=slow_1p08V_125C;; fast) name=fast_1p32V_m40C;; esac; \
+		CORNER=$$corner DB=$(1) SPEF=$(2)/parasitics/$$name.spef SDC=$(3) REPORT=$(4)/reset_paths_$$corner.txt \
+			$(PNR_VIEWS_RUN) flow/report_reset_paths.tcl > $(4)/reset_paths_$$corner.log 2>&1; status=$$?; \
+		grep -h '^u_link\|^reset_paths:' $(4)/reset_paths_$$corner.log; \
+		grep -q '^reset_paths:' $(4)/reset_paths_$$corner.log || { echo "reset_paths: no verdict"; tail -3 $(4)/reset_paths_$$corner.log; exit 1; }; \
+		test $$status -eq 0 || exit 1; \
+	done
+endef
+
+.PHONY: release31-reset-paths release31-reset-paths-cases
+release31-reset-paths:
+	$(call reset_paths,$(R31_FINAL)/6_final.odb,$(R31_SIGNOFF),constraints/func_fast.sdc,$(R31_REPORTS),slow fast)
+
+# Release 3.0's layout has no such synchronizers, and release 3.1's cannot meet
+# a core period of 5.5 ns
+R31_RESET_PATH_CASES = $(R31)/reset-paths-cases
+
+define expect_reset_paths_failure
+	@if $(MAKE) --no-print-directory release31-reset-paths-run RESET_PATHS_ARGS="$(2)" > $(R31_RESET_PATH_CASES)/$(1).log 2>&1; then \
+		echo "FAIL: $(1) passed"; exit 1; fi
+	@grep -q "$(3)" $(R31_RESET_PATH_CASES)/$(1).log || { echo "FAIL: $(1) failed without its message"; tail -3 $(R31_RESET_PATH_CASES)/$(1).log; exit 1; }
+	@echo "ok: $(1) rejected: $$(grep -h -m1 "$(3)" $(R31_RESET_PATH_CASES)/$(1).log)"
+endef
+
+release31-reset-paths-cases:
+	@rm -rf $(R31_RESET_PATH_CASES) && mkdir -p $(R31_RESET_PATH_CASES)
+	$(call expect_reset_paths_failure,release30,$(R30_FINAL)/6_final.odb $(R30_PARASITICS) constraints/func_fast.sdc $(R31_RESET_PATH_CASES)/release30 slow,registers named u_link.u_core_up_seen_sync.q)
+	$(call expect_reset_paths_failure,short_period,$(R31_FINAL)/6_final.odb $(R31_SIGNOFF) tests/cases/reset_paths/func_short.sdc $(R31_RESET_PATH_CASES)/short_period slow,reset_paths: FAIL$(comma) [0-9]* paths with negative slack)
+
+.PHONY: release31-reset-paths-run
+release31-reset-paths-run:
+	$(call reset_paths,$(word 1,$(RESET_PATHS_ARGS)),$(word 2,$(RESET_PATHS_ARGS)),$(word 3,$(RESET_PATHS_ARGS)),$(word 4,$(RESET_PATHS_ARGS)),$(word 5,$(RESET_PATHS_ARGS)))
