@@ -69,6 +69,20 @@ ranging_modem_metal,setup_slack_ns,0.351117
 ranging_modem_metal,synth_cells,49111
 ranging_modem_metal,timed_endpoints,28681
 ranging_modem_metal,wire_length_um,3.90414e+06
+ranging_modem_resets,bench_search_cycles,9350
+ranging_modem_resets,cell_area_um2,988814
+ranging_modem_resets,core_area_um2,2.77455e+06
+ranging_modem_resets,die_area_um2,2.92017e+06
+ranging_modem_resets,excepted_endpoints,2316
+ranging_modem_resets,exceptions,14
+ranging_modem_resets,hold_slack_ns,0.059634
+ranging_modem_resets,max_delays_ns,6.667
+ranging_modem_resets,period_ns,6.667
+ranging_modem_resets,power_mw,31.9452
+ranging_modem_resets,setup_slack_ns,0.226071
+ranging_modem_resets,synth_cells,47133
+ranging_modem_resets,timed_endpoints,29634
+ranging_modem_resets,wire_length_um,3.83449e+06
 ranging_modem_spares,bench_search_cycles,9349
 ranging_modem_spares,cell_area_um2,987765
 ranging_modem_spares,core_area_um2,2.77455e+06
