@@ -8,7 +8,10 @@ and fast corners, the routed netlist, SPEF, the constraints of both modes and th
 order of its scan chains. These notes are for the chip's floorplan, power, clock,
 timing and test owners.
 
-Every figure names the run behind it. Release 3.0 (``runs/013-release-3.0``) is
+Every figure names the run behind it. Release 3.1 (``runs/014-release-3.1``) is
+release 3.0 with each clock domain seeing the other's reset through a synchronizer
+on its own clock, and section Release 3.1 gives what differs from release 3.0.
+Release 3.0 (``runs/013-release-3.0``) is
 release 2.0's function, outline and pins signed off with the core clock at 150 MHz,
 and section Release 3.0 gives what differs from release 2.0. Release 2.0
 (``runs/012-release-2.0``) is a new layout of release 1.3's function with register
@@ -22,6 +25,33 @@ built from a clean checkout and signed off whole. Where a figure below moved wit
 later release, the latest value is given. Where the sign-off reports no figure, the
 scripts named below read it from the routed DEF and from the sign-off's extraction.
 Figures that rest on the typical corner alone are marked as estimates.
+
+Release 3.1
+-----------
+
+Release 3.1 is built again from synthesis with release 3.0's constraints and
+settings, on the same outline, pins and pin order, and signed off at 6.667 ns.
+Function, packets, registers and every latency in cycles are release 3.0's but
+for the link's reset edges.
+
+What changes for the chip:
+
+- Resets. Each domain sees the other's reset at the second edge of its own clock
+  after the reset pin falls. After ``rst_core_n`` falls, ``link_in_ready`` and
+  ``link_out_valid`` are low from the third ``clk_fabric`` edge, and a word taken
+  on ``link_in`` at the first or second edge is discarded. After ``rst_fabric_n``
+  falls, the core still takes inbound words at two more core edges. After a core
+  reset ends, the link takes two more fabric cycles than in release 3.0 to come
+  back. The payload processor may keep its ``link_out`` logic running through a
+  core reset, because no port changes between its clock edges.
+- Boundary timing. At the port registers ``clk_core`` arrives 64 ps later and
+  ``clk_fabric`` 3 ps earlier than in release 3.0, within the 0.1 ns that ``make
+  release31-clock-compare`` checks. The clock skew is 245 ps.
+- Power. The workload draws 31.95 mW at 150 MHz (typical corner, estimate),
+  against release 3.0's 31.89 mW.
+- Hand-off. ``make release31-handoff`` writes the views with release 3.0's
+  constraints in ``build/release-3.1/handoff``, and ``runs/release-3.1.sha256``
+  holds the layout's DEF and GDS digests.
 
 Release 3.0
 -----------

@@ -1,16 +1,17 @@
 Release history
 ===============
 
-The block has had six releases on one outline. Release 1.0 was built from the RTL
+The block has had seven releases on one outline. Release 1.0 was built from the RTL
 to GDS, and releases 1.1 to 1.3 are changes on the routed database of the release
-before each. Releases 2.0 and 3.0 were built again from synthesis on the same
+before each. Releases 2.0, 3.0 and 3.1 were built again from synthesis on the same
 outline, pins and pin order. Every release still builds from the same checkout to
 its recorded DEF and GDS. No release is signed off. Each whole run passes every
 check of the sign-off command but the mutant catch rate, which stands in
 ``signoff/pending`` as a fault of the command under each release's configuration.
 
-The targets and the figures of releases 2.0 and 3.0 are in the table of the
-`README <../README.rst>`_, and those of releases 1.3 and 2.0 in the section below.
+The targets and the figures of releases 3.0 and 3.1 are in the table of the
+`README <../README.rst>`_, those of release 2.0 in its run record, and those of
+releases 1.3 and 2.0 in the section below.
 Every figure names the run behind it, and the run records are in ``runs/``.
 
 Releases
@@ -117,7 +118,11 @@ Release 3.0 is release 2.0's function signed off with the core clock at 150 MHz
 the loader's carrier steps and the sequencer copies' sample-count banks let
 ``sample_valid`` select last, each SRAM read register stands at its pin with no
 buffer on its DOUT net, and 193 explicit gates clock the enables that release 2.0
-left ungated. ``make release30-signoff`` builds and signs it off.
+left ungated. Its worst setup path was a sequencer copy's gate enable at +0.083 ns,
+and its clock skew 229 ps. ``make release30-signoff`` builds and signs it off with
+``signoff/ranging_modem_fast.toml``, ``make release30-handoff`` collects its views
+and ``make release30-check`` compares its DEF and GDS with
+``runs/release-3.0.sha256``. Release 3.1, in the README, mends its reset crossings.
 
 Releases 1.3 and 2.0 against the specification
 ----------------------------------------------

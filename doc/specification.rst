@@ -786,8 +786,8 @@ Release 3.0 is signed off with ``clk_core`` at 6.667 ns, and the payload runs it
 7.52 ns. Its constraints (``constraints/func_fast.sdc``, ``shift_fast.sdc``) bound
 the crossings, the reset ports and the gate enables that the other clock reaches by
 one core period of 6.667 ns, in both modes. Port budgets in ns, the fabric and
-shift clocks and every latency in cycles are those of release 2.0. Three changes
-make the period:
+shift clocks and every latency in cycles are those of release 2.0, and release 3.1
+keeps all of this. Three changes make the period:
 
 - The loader's two carrier steps are separate sums, so that the capture start, which
   comes late from ``sample_valid``, only selects between them. The start's sum is 32

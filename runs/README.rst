@@ -131,6 +131,14 @@ followed.
      - 0 router violations
      - 0 (extra rules off)
      - 989,891 cells; 57.8% (51.0% at the start)
+   * - 014-release-3.1 (47,133 cells at synthesis, 476 clock gates, 5,868 spares)
+     - Release 3.0 with each domain taking the other's reset through a synchronizer on its own clock; new layout with release 3.0's settings on its outline and pins; GDS and sign-off in the working build, 28 checks passed and gate simulation passed alone after the sources were copied under it, the mutant item on a ``tool:`` row, 31.945 mW at the workload
+     - +0.226
+     - 0
+     - +0.060 (fast)
+     - 0 router violations
+     - 0 (extra rules off)
+     - 988,814 cells; 57.7%
    * - 015-tracking-figures (release 3.0 RTL, 145 bursts)
      - RTL simulation at the ports: the tag's code-phase range from period 7 (-0.415 to +0.044 chip, rectangular chips), a delay of 0 core cycles, the stop in ``X+1`` and tracking valid low from ``X+2``
      - not run
