@@ -176,6 +176,30 @@ a folder of its own then passed on the same layout. Every other check passed, th
 mutant item stayed open on its ``tool:`` row, and the project's own checks and the
 eight mutant proofs passed.
 
+A clean checkout of commit 203bd75, beside the lock, then ran ``make release10-check
+release11-check release12-check release13-check release20-check release30-check
+release31-signoff release31-handoff release31-check release31-reset-paths-cases`` in
+34 minutes with eight threads (exit 0). Releases 1.0 to 3.0 rebuilt to their
+recorded digests, and release 3.1 to ``runs/release-3.1.sha256``. Its sign-off gave
+the same figures:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 1 s
+   OPEN  mutants      1 of 2 items passed, 798 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_search_cycles=9350 ... power_mw=31.945 period_ns=6.667 setup_slack_ns=0.22607 hold_slack_ns=0.059634 ...
+   SIGNOFF OPEN ranging_modem_resets (not signed off): 30 passed; open: mutants; not applicable: rebuilt, levels, faults
+   clock_compare: mean arrival at the port registers within 0.100 ns of the release before (clk_core +0.064 clk_fabric -0.003)
+   sram_reads: 8 macros, every DOUT pin drives its register alone
+   reset_paths: 2 synchronizers, every path met
+   mutant proofs: 8 passed, 0 failed
+   views-equiv: build/release-3.1/views/ranging_modem.v is equivalent to the RTL
+   netlist_bench: the netlist meets the bench and its search bound
+   layout_digest: the DEF and GDS equal the record runs/release-3.1.sha256
+
+The seven survivors' proofs stopped at the command's 20-second CPU limit again.
+
 .. list-table::
    :header-rows: 1
 

@@ -132,7 +132,7 @@ followed.
      - 0 (extra rules off)
      - 989,891 cells; 57.8% (51.0% at the start)
    * - 014-release-3.1 (47,133 cells at synthesis, 476 clock gates, 5,868 spares)
-     - Release 3.0 with each domain taking the other's reset through a synchronizer on its own clock; new layout with release 3.0's settings on its outline and pins; GDS and sign-off in the working build, 28 checks passed and gate simulation passed alone after the sources were copied under it, the mutant item on a ``tool:`` row, 31.945 mW at the workload
+     - Release 3.0 with each domain taking the other's reset through a synchronizer on its own clock; new layout with release 3.0's settings on its outline and pins; GDS and sign-off in the working build, and from a clean checkout of 203bd75 with the same digests and figures, SIGNOFF OPEN, 30 passed, the mutant item on a ``tool:`` row, 31.945 mW at the workload
      - +0.226
      - 0
      - +0.060 (fast)
