@@ -29,13 +29,13 @@ function:
 # CONTINUOUS INTEGRATION
 # The four bench runs take most of the time and write only their own folders, so
 # they run side by side first. The other checks follow one at a time.
-CI_BENCHES = function release11-bench release13-bench release31-bench
+CI_BENCHES = function release11-bench release13-bench release32-bench
 
-# Release 3.1's sources are made by a make of their own, so they are made first and
+# Release 3.2's sources are made by a make of their own, so they are made first and
 # taken as they stand by the runs side by side.
 ci:
-	$(MAKE) --no-print-directory release31-src
-	$(MAKE) --no-print-directory --output-sync=target -j4 -o $(R31)/src.done $(CI_BENCHES)
+	$(MAKE) --no-print-directory release32-src
+	$(MAKE) --no-print-directory --output-sync=target -j4 -o $(R32)/src.done $(CI_BENCHES)
 	$(MAKE) --no-print-directory -j1 ci-checks
 
 ci-checks: model-check mutant-proofs mutant-proof-cases views-abstract-cases place flow-checks flow-check-cases equiv flow-early \
@@ -45,9 +45,9 @@ ci-checks: model-check mutant-proofs mutant-proof-cases views-abstract-cases pla
 	release20-model release20-synth release20-synth-equiv release20-gate-check release20-copy-proofs copy-proof-cases gate-check-cases \
 	scan-gate-cases power-estimate-cases power-breakdown-cases spare-floorplan-cases start-utilization-cases release20-own-check-cases \
 	release20-mutant-proof-cases release20-sdc-cases \
-	release31-synth release31-synth-equiv release31-early release30-copy-proofs release30-unit-proofs unit-proof-cases \
+	release32-synth release32-synth-equiv release32-early release30-copy-proofs release30-unit-proofs unit-proof-cases \
 	release30-forced-upset forced-upset-cases path-classes-cases release30-estimate-cases tracking-figures-cases \
-	release31-reset-edges-case
+	release31-reset-edges-case release32-short-resets-case
 include flow/release11.mk
 include flow/release12.mk
 include flow/spare_checks.mk
@@ -68,4 +68,6 @@ include flow/release30_power.mk
 include flow/release30_proofs.mk
 include flow/release30_docs.mk
 include flow/release31.mk
+include flow/release32.mk
+include flow/release32_bench.mk
 include flow/tracking_figures.mk

@@ -7,8 +7,14 @@ proc ns {seconds} {
   return [format %.3f [expr {$seconds * 1e9}]]
 }
 
-# Synchronizer output registers, by their instance name before the flop suffix
+# Synchronizer output registers, by their instance name before the flop suffix.
+# A release can name more in RESET_PATH_OUTPUTS. A name ending in :rise is timed
+# from its rising edge alone, for a register that is set on a clock edge and
+# falls only through its own clear, when the reset clears what it reaches too.
 set outputs {u_link.u_fabric_up_sync.q u_link.u_core_up_seen_sync.q}
+if {[info exists ::env(RESET_PATH_OUTPUTS)] && $::env(RESET_PATH_OUTPUTS) ne ""} {
+  set outputs $::env(RESET_PATH_OUTPUTS)
+}
 
 if {[catch {
   source $script_dir/views_load.tcl
@@ -20,7 +26,9 @@ if {[catch {
   set block [ord::get_db_block]
   set lines {}
   set failing 0
-  foreach name $outputs {
+  foreach entry $outputs {
+    set name [lindex [split $entry :] 0]
+    set from_args [expr {[string match *:rise $entry] ? "-rise_from" : "-from"}]
     set found {}
     foreach inst [$block getInsts] {
       if {[string match "$name\$*" [$inst getName]] || [$inst getName] eq $name} {
@@ -36,9 +44,9 @@ if {[catch {
       error "reset_paths: no Q pin on $register"
     }
     set clock [get_name [lindex [get_property [get_pins "[string map {\\ \\\\} $register]/CLK"] clocks] 0]]
-    set line [format "%-30s %-10s" $name $clock]
+    set line [format "%-35s %-10s" $entry $clock]
     foreach {delay label} {max setup min hold} {
-      set ends [find_timing_paths -from $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+      set ends [find_timing_paths $from_args $pin -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
       if {[llength $ends] == 0} {
         error "reset_paths: no $label path from $register"
       }
