@@ -83,6 +83,20 @@ ranging_modem_resets,setup_slack_ns,0.226071
 ranging_modem_resets,synth_cells,47133
 ranging_modem_resets,timed_endpoints,29634
 ranging_modem_resets,wire_length_um,3.83449e+06
+ranging_modem_short_resets,bench_search_cycles,9350
+ranging_modem_short_resets,cell_area_um2,984317
+ranging_modem_short_resets,core_area_um2,2.77455e+06
+ranging_modem_short_resets,die_area_um2,2.92017e+06
+ranging_modem_short_resets,excepted_endpoints,2320
+ranging_modem_short_resets,exceptions,14
+ranging_modem_short_resets,hold_slack_ns,0.03738
+ranging_modem_short_resets,max_delays_ns,6.667
+ranging_modem_short_resets,period_ns,6.667
+ranging_modem_short_resets,power_mw,33.4439
+ranging_modem_short_resets,setup_slack_ns,0.308927
+ranging_modem_short_resets,synth_cells,47044
+ranging_modem_short_resets,timed_endpoints,29593
+ranging_modem_short_resets,wire_length_um,3.88232e+06
 ranging_modem_spares,bench_search_cycles,9349
 ranging_modem_spares,cell_area_um2,987765
 ranging_modem_spares,core_area_um2,2.77455e+06
