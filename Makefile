@@ -27,32 +27,32 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # CONTINUOUS INTEGRATION
-# The four bench runs take most of the time and write only their own folders, so
+# The two bench runs take most of the time and write only their own folders, so
 # they run side by side first. The other checks follow one at a time.
-CI_BENCHES = function release11-bench release13-bench release32-bench
+CI_BENCHES = function release32-bench
 
 # Release 3.2's sources are made by a make of their own, so they are made first and
 # taken as they stand by the runs side by side.
 ci:
 	$(MAKE) --no-print-directory release32-src
-	$(MAKE) --no-print-directory --output-sync=target -j4 -o $(R32)/src.done $(CI_BENCHES)
+	$(MAKE) --no-print-directory --output-sync=target -j2 -o $(R32)/src.done $(CI_BENCHES)
 	$(MAKE) --no-print-directory -j1 ci-checks
 
 ci-checks: model-check mutant-proofs mutant-proof-cases views-abstract-cases place flow-checks flow-check-cases equiv flow-early \
-	release11-model functional-patch-cases layout-digest-cases spare-island-cases spare-check-cases compare-paths-cases \
-	release13-model release13-forced-rtl metal-patch-cases metal-diff-cases mask-change-cases marked-map-cases \
-	chain-length-cases own-check-cases listed-check-cases path-nets-cases \
+	layout-digest-cases spare-check-cases own-check-cases listed-check-cases \
 	release20-model release20-synth release20-synth-equiv release20-gate-check release20-copy-proofs copy-proof-cases gate-check-cases \
 	scan-gate-cases power-estimate-cases power-breakdown-cases spare-floorplan-cases start-utilization-cases release20-own-check-cases \
 	release20-mutant-proof-cases release20-sdc-cases \
 	release32-synth release32-synth-equiv release32-early release30-copy-proofs release30-unit-proofs unit-proof-cases \
 	release30-forced-upset forced-upset-cases path-classes-cases release30-estimate-cases tracking-figures-cases \
 	release31-reset-edges-case release32-short-resets-case
-include flow/release11.mk
-include flow/release12.mk
+
+# Releases 1.1 to 1.3 were ECOs on the routed release 1.0 database. The sources
+# of 1.1 and 1.3 carry on in every later release, and their layouts' make files
+# (flow/release11.mk, release12.mk, release13.mk, release13_patch.mk) stay in the
+# tree outside the build.
+include flow/sources.mk
 include flow/spare_checks.mk
-include flow/release13.mk
-include flow/release13_patch.mk
 include flow/release20.mk
 include flow/release20_proofs.mk
 include flow/release20_checks.mk

@@ -159,3 +159,68 @@ own-check-cases:
 	$(call expect_failure,clock_report_no_registers,env CORNER=slow DEF=tests/cases/clock_report/no_fabric_registers.def \
 		SDC=tests/cases/clock_report/clocks.sdc SPEF= REPORT=$(CASES_BUILD)/clock_report.txt \
 		$(OPENROAD) -no_init -exit scripts/clock_report.tcl,clk_fabric has no registers)
+
+# CHECKS LISTED AS OPEN
+# A check listed in signoff/pending under its own key is open: its miss is
+# printed and does not fail the target, and its row must go once it passes. The
+# miss must be the check's own verdict (its third argument, a pattern of the
+# output): a check that stops before one, on a missing input or a crash, fails.
+define listed_check
+	@mkdir -p build/listed
+	@$(MAKE) --no-print-directory $(2) > build/listed/$(1).log 2>&1; status=$$?; cat build/listed/$(1).log; \
+	if [ $$status -eq 0 ]; then \
+		if grep -q '^$(1) ' signoff/pending; then echo "FAIL: $(1) passes and must leave signoff/pending"; exit 1; fi; \
+	elif ! grep -q '^$(1) ' signoff/pending; then echo "own check failed: $(1)"; exit 1; \
+	elif ! grep -qE '$(3)' build/listed/$(1).log; then echo "own check failed: $(1) stopped before its verdict"; exit 1; \
+	else echo "open: $(1), listed in signoff/pending"; fi
+endef
+
+# A listed check that stops before its verdict (here a target that does not
+# exist) must fail, and not pass as open
+.PHONY: listed-check-cases listed-check-case-stopped
+listed-check-case-stopped:
+	$(call listed_check,spare_coverage,no-such-check,spare_coverage: FAIL$(comma) [0-9]+ fault)
+
+listed-check-cases:
+	@mkdir -p build
+	@if $(MAKE) --no-print-directory listed-check-case-stopped > build/listed-check-case.log 2>&1; then \
+		echo "FAIL: a listed check that stopped before its verdict passed"; exit 1; fi
+	@grep -q "own check failed: spare_coverage stopped before its verdict" build/listed-check-case.log \
+		|| { echo "FAIL: no message"; tail -3 build/listed-check-case.log; exit 1; }
+	@echo "ok: a listed check that stopped before its verdict fails"
+
+# RELEASE 1.0 CHECKSUMS
+# Release 1.0 keeps building from its own sources. Its routed DEF and GDS are
+# compared with the digests recorded from a clean build; the GDS digest leaves
+# out the stream's write dates.
+R10_RECORD = runs/release-1.0.sha256
+
+.PHONY: release10-check release10-record layout-digest-cases
+
+release10-check: $(FLOW_BUILD)/eco.done
+	python3 scripts/layout_digest.py --def $(FINAL_RESULTS)/6_final.def --gds $(FINAL_RESULTS)/6_final.gds --check $(R10_RECORD)
+
+release10-record: $(FLOW_BUILD)/eco.done
+	python3 scripts/layout_digest.py --def $(FINAL_RESULTS)/6_final.def --gds $(FINAL_RESULTS)/6_final.gds \
+		--write $(R10_RECORD) --note "$(RECORD_NOTE)"
+
+# A stream written anew matches its record; a record with another DEF digest,
+# and a stream cut short, must each fail.
+LAYOUT_DIGEST_CASES = build/digest-cases
+
+layout-digest-cases:
+	@rm -rf $(LAYOUT_DIGEST_CASES) && mkdir -p $(LAYOUT_DIGEST_CASES)
+	python3 tests/cases/layout_digest/make_block.py $(LAYOUT_DIGEST_CASES)/block.gds
+	python3 scripts/layout_digest.py --def tests/cases/layout_digest/block.def --gds $(LAYOUT_DIGEST_CASES)/block.gds \
+		--check tests/cases/layout_digest/right.sha256
+	$(call expect_digest_failure,wrong_record,--def tests/cases/layout_digest/block.def \
+		--gds $(LAYOUT_DIGEST_CASES)/block.gds --check tests/cases/layout_digest/wrong.sha256,def differ)
+	head -c 100 $(LAYOUT_DIGEST_CASES)/block.gds > $(LAYOUT_DIGEST_CASES)/cut.gds
+	$(call expect_digest_failure,cut_stream,--def tests/cases/layout_digest/block.def \
+		--gds $(LAYOUT_DIGEST_CASES)/cut.gds,cut short)
+
+define expect_digest_failure
+	@if python3 scripts/layout_digest.py $(2) > $(LAYOUT_DIGEST_CASES)/$(1).log 2>&1; then echo "FAIL: $(1) passed"; exit 1; fi
+	@grep -q "$(3)" $(LAYOUT_DIGEST_CASES)/$(1).log || { echo "FAIL: $(1) failed without its message"; exit 1; }
+	@echo "ok: $(1) rejected: $$(grep -h "$(3)" $(LAYOUT_DIGEST_CASES)/$(1).log | head -1)"
+endef

@@ -1,7 +1,8 @@
 # POWER ESTIMATE AND BREAKDOWN
 # Both scripts read a routed netlist with the per-instance power and the
 # workload activity of its sign-off run. Release 2.0's estimate is made from
-# release 1.3, whose layout and sign-off are built already and are only read.
+# release 1.3, whose layout and sign-off are built already and are only read
+# (at commit c5e1df1, where the release 1.3 layout is built).
 R13 ?= build/release-1.3
 R20 ?= build/release-2.0
 POWER_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib

@@ -88,12 +88,8 @@ $(R20_FLOW)/plan/plan.tcl: $(R20_NETLIST) flow/floorplan.py $(R20_MAKEFILES)
 
 # PINS
 # The chip floorplan takes the block unchanged, so every pin is placed where the
-# routed release 1.3 DEF has it. The committed placement is written again by
-# this target.
-.PHONY: release20-pins
-release20-pins: $(R13)/layout.done
-	python3 scripts/pin_places.py --def $(R13_RESULTS)/metal/6_final.def --out flow/pins_release13.tcl \
-		--note "the routed release 1.3 DEF (runs/011-release-1.3)"
+# routed release 1.3 DEF has it. The committed placement was written from that
+# DEF by scripts/pin_places.py (target release20-pins at commit c5e1df1).
 
 # LAYOUT
 # The stock flow with the settings of flow/config_low_power.mk, stage by stage

@@ -97,7 +97,9 @@ CLOCK_PORTS = sample_* epoch_strobe frame_* link_*
 CLOCK_LIMIT_NS = 0.1
 CLOCK_COMPARE = $(R20_CHECKS_BUILD)/clock_compare
 # Release 1.3's sign-off extraction, from the command's parasitics check alone in
-# a folder of its own, so that the comparison needs no whole run of release 1.3
+# a folder of its own, so that the comparison needs no whole run of release 1.3.
+# Release 1.3's layout is built at commit c5e1df1 (flow/sources.mk), so this
+# comparison, like the [frozen] table of release 2.0's sign-off, runs there.
 R13_PARASITICS = $(R13)/signoff-parasitics
 R13_SLOW_SPEF = $(R13_PARASITICS)/parasitics/slow_1p08V_125C.spef
 R20_SLOW_SPEF = $(R20_SIGNOFF)/parasitics/slow_1p08V_125C.spef
@@ -227,6 +229,7 @@ R20_CASES = $(R20)/own-check-cases
 SPACING_RUN = python3 scripts/triplet_spacing.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 GATING_CASES = tests/cases/gating
 CLOCK_CASES = tests/cases/clock_report
+CHAIN_CASES = tests/cases/chain_lengths
 FLOORPLAN_CASE = python3 scripts/check_floorplan.py --def $(SPARE_FLOORPLAN_CASES)/hook.def \
 	--plan $(SPARE_FLOORPLAN_CASES)/plan.tcl --pdn flow/pdn.tcl $(SPARE_CELL_LEF)
 
