@@ -96,8 +96,8 @@ Second round
    * - S2
      - serious
      - A reset of one domain cleared the other domain's FIFO half asynchronously, so a word could change while the running side captured it.
-     - No FIFO pointer is cleared by the other domain's reset. The half in reset stops, the running half empties the FIFO by moving its own pointer, and both are cleared only while both domains are in reset. Each domain takes the other's reset, its assertion too, only through a two-stage synchronizer on its own clock, so the FIFO controls, the ``link_out`` register and the parser and arbiter see it on their own clock edges (release 3.1).
-     - ``+test=resets``; ``+test=testmode`` (reset pulses at every fabric phase); ``+test=resets`` with its ``reset_edges`` part (a write whose last word reaches the parser at the first core edge after a fabric reset falls, and the edges of each side) and the port checks of every run; sign-off crossings with the acknowledges listed as reset crossings
+     - No FIFO pointer is cleared by the other domain's reset. The half in reset stops, the running half empties the FIFO by moving its own pointer, and both are cleared only while both domains are in reset. Each domain takes the other's reset, its assertion too, only through a two-stage synchronizer on its own clock, so the FIFO controls, the ``link_out`` register and the parser and arbiter see it on their own clock edges (release 3.1). After a core reset the core halves wait until the fabric half's view of it comes back through a synchronizer on ``clk_core``, so a reset shorter than a fabric cycle cannot restart them against the fabric half's acknowledges from before it (release 3.2).
+     - ``+test=resets``; ``+test=testmode`` (reset pulses at every fabric phase); ``+test=resets`` with its ``reset_edges`` part (a write whose last word reaches the parser at the first core edge after a fabric reset falls, and the edges of each side) and its ``short_resets`` part (core resets of 8.0 and 1.3 ns that end before the fabric half sees them, and a 0.5 ns fabric reset) and the port checks of every run; sign-off crossings with the acknowledges listed as reset crossings
    * - S3
      - serious
      - The packet parser was single, so one upset in its state could write the same false value into all three configuration copies.

@@ -8,7 +8,10 @@ and fast corners, the routed netlist, SPEF, the constraints of both modes and th
 order of its scan chains. These notes are for the chip's floorplan, power, clock,
 timing and test owners.
 
-Every figure names the run behind it. Release 3.1 (``runs/014-release-3.1``) is
+Every figure names the run behind it. Release 3.2 (``runs/016-release-3.2``) is
+release 3.1 with the link's core halves waiting after a core reset until the fabric
+half has seen it, and with the clock tree's leaves balanced, and section Release 3.2
+gives what differs from release 3.1. Release 3.1 (``runs/014-release-3.1``) is
 release 3.0 with each clock domain seeing the other's reset through a synchronizer
 on its own clock, and section Release 3.1 gives what differs from release 3.0.
 Release 3.0 (``runs/013-release-3.0``) is
@@ -25,6 +28,35 @@ built from a clean checkout and signed off whole. Where a figure below moved wit
 later release, the latest value is given. Where the sign-off reports no figure, the
 scripts named below read it from the routed DEF and from the sign-off's extraction.
 Figures that rest on the typical corner alone are marked as estimates.
+
+Release 3.2
+-----------
+
+Release 3.2 is built again from synthesis with release 3.1's constraints and
+settings, on the same outline, pins and pin order, and signed off at 6.667 ns.
+Function, packets, registers, every latency in cycles and the link's reset edges
+are release 3.1's.
+
+What changes for the chip:
+
+- Resets. A core reset shorter than a fabric cycle now has the outcome of a longer
+  one: words taken on ``link_in`` at the first and second ``clk_fabric`` edges are
+  discarded, and a time tag made in the first cycle after the reset is sent whole.
+  Longer resets keep release 3.1's edges.
+- Clock tree. The ECO stage balances the core clock's leaves on the routed design
+  (specification, Leaf balance), so the clock skew is 145 ps against release 3.1's
+  245 ps. At the port registers ``clk_core`` arrives 86 ps later and ``clk_fabric``
+  27 ps earlier than in release 3.1, within the 0.1 ns that ``make
+  release32-clock-compare`` checks. Since release 1.3 the core clock's mean at the
+  port registers has moved by +0.227 ns in all, each step within 0.1 ns of the
+  release before, so a chip that still times against release 1.3's views must take
+  the new ones.
+- Power. The workload draws 33.44 mW at 150 MHz (typical corner, estimate) against
+  release 3.1's 31.95 mW. Synthesis left the inbound FIFO's words ungated in this
+  build, and the tree's larger and added buffers draw more.
+- Hand-off. ``make release32-handoff`` writes the views with release 3.0's
+  constraints in ``build/release-3.2/handoff``, and ``runs/release-3.2.sha256``
+  holds the layout's DEF and GDS digests.
 
 Release 3.1
 -----------

@@ -612,10 +612,12 @@ stops, and the words in both FIFOs are discarded. The fabric half sees the reset
 the second ``clk_fabric`` edge after ``rst_core_n`` falls, however short the reset is.
 Until then it works as before: at the first and second edges a word can still be
 taken on ``link_in``, and is discarded with the rest, and ``link_out`` can still offer
-words of the packet being sent. From the third edge on, ``link_in_ready``
-is low until the core has left reset and the inbound FIFO is empty again, and
-``link_out_valid`` is low until a new packet is sent. An outbound packet that was
-being sent is cut, and the receiver must discard words up to the next first word.
+the words in the outbound FIFO, so a packet can also start there and be cut. From the
+third edge on, ``link_in_ready`` is low until the core has left reset and the inbound
+FIFO is empty again, and ``link_out_valid`` is low until a new packet is sent. An
+outbound packet that was being sent is cut, and the receiver must discard words up to
+the next first word. A reset that ends before the fabric half has seen it has the same
+outcome as a longer one.
 
 A fabric reset alone clears the fabric half of both FIFOs. ``link_in_ready`` and
 ``link_out_valid`` are low during it. The core sees the reset at the second
@@ -636,7 +638,11 @@ Each domain takes the other's reset only through a two-stage synchronizer on its
 clock, for the assertion as well as the release, so no register of a running domain
 sees the other's reset between its clock edges. The half of a FIFO that is in reset
 stops, and the running half empties the FIFO by moving its pointer to the other's.
-Both pointers are cleared only while both domains are in reset. A word is therefore
+After a core reset the core half of each FIFO restarts only once the core has seen,
+through a synchronizer on ``clk_core``, that the fabric half took the reset, so it
+never resumes against the fabric half's handshake from before the reset. The fabric
+halves need no such wait, because the fabric reset lasts at least one fabric cycle
+after its synchronizer and the core takes it within three core edges. Both pointers are cleared only while both domains are in reset. A word is therefore
 never changed under a reader that is not in reset. As for the crossings under Read
 replies, each edge given here can come one edge later in silicon when the reset
 falls close to an edge of the receiving clock.

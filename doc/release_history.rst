@@ -1,17 +1,19 @@
 Release history
 ===============
 
-The block has had seven releases on one outline. Release 1.0 was built from the RTL
+The block has had eight releases on one outline. Release 1.0 was built from the RTL
 to GDS, and releases 1.1 to 1.3 are changes on the routed database of the release
-before each. Releases 2.0, 3.0 and 3.1 were built again from synthesis on the same
-outline, pins and pin order. Every release still builds from the same checkout to
-its recorded DEF and GDS. No release is signed off. Each whole run passes every
+before each. Releases 2.0, 3.0, 3.1 and 3.2 were built again from synthesis on the
+same outline, pins and pin order. Releases 1.0, 2.0, 3.0, 3.1 and 3.2 build from the
+checkout to their recorded DEF and GDS. The ECO layouts of releases 1.1 to 1.3 are
+outside the build and run at commit c5e1df1 (section Building the earlier releases).
+No release is signed off. Each whole run passes every
 check of the sign-off command but the mutant catch rate, which stands in
 ``signoff/pending`` as a fault of the command under each release's configuration.
 
-The targets and the figures of releases 3.0 and 3.1 are in the table of the
-`README <../README.rst>`_, those of release 2.0 in its run record, and those of
-releases 1.3 and 2.0 in the section below.
+The targets and the figures of releases 3.1 and 3.2 are in the table of the
+`README <../README.rst>`_, those of releases 2.0 and 3.0 in their run records, and
+those of releases 1.3 and 2.0 in the section below.
 Every figure names the run behind it, and the run records are in ``runs/``.
 
 Releases
@@ -122,7 +124,20 @@ left ungated. Its worst setup path was a sequencer copy's gate enable at +0.083 
 and its clock skew 229 ps. ``make release30-signoff`` builds and signs it off with
 ``signoff/ranging_modem_fast.toml``, ``make release30-handoff`` collects its views
 and ``make release30-check`` compares its DEF and GDS with
-``runs/release-3.0.sha256``. Release 3.1, in the README, mends its reset crossings.
+``runs/release-3.0.sha256``.
+
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 is release 3.0 with each clock domain seeing the other's reset only
+through a synchronizer on its own clock, for the assertion as well as the release
+(``runs/014-release-3.1``). Its setup slack was +0.226 ns, its clock skew 245 ps, and
+a core reset that ended before the fabric half had seen it could restart the link's
+core halves against the fabric half's old handshake. ``make release31-signoff`` builds and signs it
+off with ``signoff/ranging_modem_resets.toml``, ``make release31-handoff`` collects
+its views and ``make release31-check`` compares its DEF and GDS with
+``runs/release-3.1.sha256``. Release 3.2, in the README, mends the short reset and
+the skew.
 
 Releases 1.3 and 2.0 against the specification
 ----------------------------------------------
@@ -297,6 +312,19 @@ smallest unit, and ``make release11-mutant-proofs`` does the same on the patched
 
 Building the earlier releases
 -----------------------------
+
+The ECO layouts of releases 1.1 to 1.3 are built by ``flow/release11.mk``,
+``release12.mk``, ``release13.mk`` and ``release13_patch.mk`` with the scripts that
+only they run (among them ``scripts/functional_patch.py``,
+``flow/functional_patch.tcl``, ``scripts/spare_islands.py``, ``flow/spare_islands.tcl``,
+``scripts/metal_patch.py`` and ``flow/metal_fix.tcl``). These files stay in the tree
+but are outside the build and CI, and the targets below for releases 1.1 to 1.3 run
+at commit c5e1df1. A clean checkout of commit 203bd75, whose build files are those
+of c5e1df1, rebuilt each release there to its recorded digests. So do release 2.0's sign-off and own checks, whose [frozen] table and clock
+comparison read the release 1.3 layout, and its power estimate (``make
+release20-estimate``). Release 2.0's layout, hand-off and digest check, and releases
+3.0 to 3.2, build from the current checkout, whose ``flow/sources.mk`` makes the
+patched sources of releases 1.1 and 1.3 that every later release builds on.
 
 Release 1.0 is what ``make signoff`` builds, and ``make release10-check`` compares its
 DEF and GDS with the digests in ``runs/release-1.0.sha256``.

@@ -654,7 +654,9 @@ Clocks, resets and scan
 is a Gray pointer or a two-stage synchronizer behind the ``sync_cell`` wrapper, and so
 is each domain's view of the other's reset, for its assertion as well as its release.
 A core reset can be shorter than a fabric cycle, so it first clears a ``clk_fabric``
-stage that holds it for that synchronizer. Clock
+stage that holds it for that synchronizer. After a core reset the core halves of both
+FIFOs wait until that view has come back through one more synchronizer on ``clk_core``
+and shows the reset taken (release 3.2). Clock
 gates are sg13g2_slgcp_1 behind ``clock_gate``, with the test enable on ``scan_en``,
 one for each of ``u_loader``, ``u_transform``, ``u_peak`` and ``u_track``. Reset
 behaviour is given in the interface note.
@@ -786,8 +788,8 @@ Release 3.0 is signed off with ``clk_core`` at 6.667 ns, and the payload runs it
 7.52 ns. Its constraints (``constraints/func_fast.sdc``, ``shift_fast.sdc``) bound
 the crossings, the reset ports and the gate enables that the other clock reaches by
 one core period of 6.667 ns, in both modes. Port budgets in ns, the fabric and
-shift clocks and every latency in cycles are those of release 2.0, and release 3.1
-keeps all of this. Three changes make the period:
+shift clocks and every latency in cycles are those of release 2.0, and releases 3.1
+and 3.2 keep all of this. Three changes make the period:
 
 - The loader's two carrier steps are separate sums, so that the capture start, which
   comes late from ``sample_valid``, only selects between them. The start's sum is 32
@@ -878,6 +880,37 @@ A valid-bit bank is clocked by the table's whole write enable and reloads its ow
 bits but the addressed one. The inbound FIFO keeps its words as in release 2.0. No
 gate is inside a triplicated copy. The FIFO words and tag queue entries are held in
 packed arrays, since each word is written on clocks of its own.
+
+Leaf balance (release 3.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder balances the registers to within about 0.14 ns, and the routed tree
+spreads them further. In release 3.2's routed layout, before the balance, the core
+clock's arrivals at its registers spread over 0.290 ns at the slow corner with the 5%
+late derate, about 0.28 ns of sign-off skew. Both ends are a few leaves: a bank
+behind a gate whose parent is a small buffer driving eight gates arrives late, and a
+bank whose gate took the place of a buffer level arrives early.
+
+The ECO stage therefore balances the leaves on the routed database before its repair
+(``flow/clock_balance.tcl``). It reads its own extraction with the kit's rules, the
+technology LEF's via resistances and the slow corner's 12% more capacitance, since
+the flow's parasitics give the vias a tenth of that resistance and read the spread
+about a fifth smaller. Then:
+
+- Each clock buffer on the paths of the leaves within 0.06 ns of the latest arrival
+  is tried one size up (``buf_2`` to ``buf_4`` and so on), those on most such paths
+  first, and kept where those leaves come at least 3 ps earlier and no leaf becomes
+  the latest. Four passes at most.
+- The floor is the latest arrival less 0.14 ns. Each leaf below it first gets a
+  smaller driver, one size at a time, while it stays within the latest arrival and its
+  clock pins' slew within 0.15 ns at the slow corner (about 0.11 ns at the typical
+  corner, where the limit is 0.15 ns). A leaf still below the floor gets a ``buf_2``
+  beside its driver that takes all its registers, made larger until the slew is met.
+
+The 0.14 ns is about 0.133 ns without the derate, and the new and resized cells' wires
+add about 0.01 ns once routed, which puts the sign-off skew near release 1.3's 0.119
+ns with about seventy edits. A floor of 0.12 ns would need about two hundred. The SRAM
+clock pins keep the delay of the tree hook above.
 
 Spare cells (release 1.2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
