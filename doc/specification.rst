@@ -355,9 +355,10 @@ A slot is a guard followed by a burst.
    into the transform banks and the engine transforms it into the spectrum banks.
 3. The burst starts when the guard timer ends and lasts ``burst * 1024`` samples. The
    capture window starts at burst sample ``capture_offset`` and takes 2,046 samples.
-   The predicted range must place the preamble within 1,000 samples of the window's
+   The predicted range must place the preamble within 800 samples of the window's
    start: nearer to a whole code period the window holds the code's wrap, whose second
-   peak can win by one chip.
+   peak can win by one chip. With rectangular chips at a quarter of full scale and no
+   noise it did from 850 samples on (``make tracking-sweep``).
 4. After the last captured sample the loader writes the zero word and the engine runs
    the search. The sequencer sends the ``SEARCH_RESULT``.
 5. If the search detected the preamble, the tracking channel aligns to the code
@@ -447,13 +448,16 @@ The discriminator is not normalized, so the loop gain follows the signal amplitu
 and ``code_shift`` is set near ``log2(A) - 3`` for a widened amplitude ``A`` (6 at a
 quarter of full scale). The search resolves the lag to a sample, so the aligning
 sample can lie up to about half a chip into chip 0 and the channel starts that far
-behind the signal. With two samples a chip the early-minus-late output changes little
-over such an offset, and the loop pulls it in only slowly. From the seventh code
-period after the alignment on, the latched code phase lay between 0.42 chip behind and
-0.05 chip ahead of the code phase of the sample given in the latch cycle. This was
-measured on the release 3.0 RTL in 48 bursts at a quarter of full scale with
-``code_shift`` 6, rectangular chips at 20.46 Msps, no noise and no Doppler, and the
-aligning sample at random points of its chip (``make tracking-figures``). The
+behind the signal. With two samples a chip the loop does not pull such an offset in:
+while every sample stays on its side of the early and late chip edges, the early and
+late sums are equal and the loop keeps its step. For an input at a quarter of full
+scale with ``code_shift`` 6, rectangular chips at 20.46 Msps, no noise and no Doppler,
+the latched code phase lies between 0.43 chip behind and 0.06 chip ahead of the code
+phase of the sample given in the latch cycle, for any lag up to 800 samples and any
+aligning position, from the seventh to the ninth code period after the alignment
+(``make tracking-sweep``, on the release 3.0 RTL, whose channel later releases keep).
+A 1 ms burst tracks for at most about 8.3 code periods. Later the ahead side grows,
+to about 0.47 chip in the 30th period. The
 proportional term is zero until the first dump and is not carried over in word 3.
 ``CODE_STEP = 330357259`` is 10.23 MHz in chips per core cycle times 2^32. The shift of
 11 scales carrier Doppler to code Doppler for the crosslink carrier. The lock counter

@@ -50,8 +50,9 @@ $(TRACKING_FIGURES)/%/record.txt: | $(TRACKING_FIGURES)/files.f
 
 # BAD INPUT
 # The reduction must stop on a line that it cannot read, a missing burst and a
-# burst without tags
+# burst without tags, and the sweep's check on a tag one fraction step off its channel
 TRACKING_CASE_INPUTS = tests/cases/tracking_figures
+TRACKING_SWEEP_CASE_INPUTS = tests/cases/tracking_sweep
 TRACKING_CASE_WORK = build/tracking-figures-cases
 
 # Arguments: case name, record file, reduction arguments, expected message
@@ -71,3 +72,40 @@ tracking-figures-cases:
 	$(call tracking_figures_failure,cut_line,cut_tag.txt,--case track=1,cannot read the line)
 	$(call tracking_figures_failure,missing_burst,no_tags.txt,--case track=2,missing burst)
 	$(call tracking_figures_failure,no_tags,no_tags.txt,--case track=1,no tags)
+	@mkdir -p $(TRACKING_CASE_WORK)/tag_off/run
+	@cp $(TRACKING_SWEEP_CASE_INPUTS)/run.json $(TRACKING_SWEEP_CASE_INPUTS)/events.txt $(TRACKING_CASE_WORK)/tag_off/run/
+	@cp $(TRACKING_SWEEP_CASE_INPUTS)/tag_off.txt $(TRACKING_CASE_WORK)/tag_off/run/record.txt
+	@echo $(TRACKING_CASE_WORK)/tag_off/run > $(TRACKING_CASE_WORK)/tag_off/runs.txt
+	@if python3 scripts/tracking_sweep.py confirm --model model --runs $(TRACKING_CASE_WORK)/tag_off/runs.txt \
+		> $(TRACKING_CASE_WORK)/tag_off.log 2>&1; then echo "FAIL: tag_off passed"; exit 1; fi
+	@grep -qF 'differs from the model' $(TRACKING_CASE_WORK)/tag_off.log || { echo "FAIL: tag_off failed without its message"; \
+		cat $(TRACKING_CASE_WORK)/tag_off.log; exit 1; }
+	@echo "ok: tag_off rejected: $$(cat $(TRACKING_CASE_WORK)/tag_off.log)"
+
+# TRACKING SWEEP
+# The range of the latched code phase over every lag, aligning position and timing
+# class of the aligning sample, for the input of the specification's figure (Loops).
+# The sweep runs a channel built from the model's loop rules on four processes, and
+# the bench then runs its worst alignments, two at a time, to check them tag by tag.
+TRACKING_SWEEP = build/tracking-sweep
+TRACKING_SWEEP_PROCESSES = 4
+
+.PHONY: tracking-sweep
+
+tracking-sweep: $(R30)/src.done
+	@rm -rf $(TRACKING_SWEEP) && mkdir -p $(TRACKING_SWEEP)
+	@printf '%s\n' $(abspath $(KIT_MODELS)/sg13g2_udp.v $(KIT_MODELS)/sg13g2_stdcell.v $(R30_RTL) \
+		$(foreach m,$(SRAMS),tb/models/$(m).v) tb/tracking_figures_tb.sv) > $(TRACKING_SWEEP)/files.f
+	python3 scripts/tracking_sweep.py sweep --model $(R30_SRC)/model --work $(TRACKING_SWEEP) \
+		--processes $(TRACKING_SWEEP_PROCESSES)
+	python3 scripts/tracking_sweep.py streams --model $(R30_SRC)/model --work $(TRACKING_SWEEP)
+	$(MAKE) --no-print-directory -j2 $$(sed 's|$$|/record.txt|' $(TRACKING_SWEEP)/bench/runs.txt)
+	python3 scripts/tracking_sweep.py confirm --model $(R30_SRC)/model --runs $(TRACKING_SWEEP)/bench/runs.txt \
+		--out $(TRACKING_SWEEP)/confirm.txt
+	cat $(TRACKING_SWEEP)/sweep.txt $(TRACKING_SWEEP)/confirm.txt > $(TRACKING_SWEEP)/report.txt
+
+$(TRACKING_SWEEP)/bench/%/record.txt:
+	SIM_THREADS=1 $(SIM_RUN) tracking_figures_tb $(TRACKING_SWEEP)/files.f $$(cat $(@D)/run.args) \
+		+events=$(abspath $(@D))/events.txt +record=$(abspath $@).new > $(@D)/simulation.log 2>&1 \
+		|| { tail -5 $(@D)/simulation.log; exit 1; }
+	mv $@.new $@

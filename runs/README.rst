@@ -139,8 +139,8 @@ followed.
      - 0 router violations
      - 0 (extra rules off)
      - 988,814 cells; 57.7%
-   * - 015-tracking-figures (release 3.0 RTL, 145 bursts)
-     - RTL simulation at the ports: the tag's code-phase range from period 7 (-0.415 to +0.044 chip, rectangular chips), a delay of 0 core cycles, the stop in ``X+1`` and tracking valid low from ``X+2``
+   * - 015-tracking-figures (release 3.0 RTL, 145 bursts; sweep of 924,850 alignments)
+     - RTL simulation at the ports: the tag's code-phase range from period 7 (-0.415 to +0.044 chip, rectangular chips), a delay of 0 core cycles, the stop in ``X+1`` and tracking valid low from ``X+2``; then a sweep over every code state, timing class and aligning position (-0.4239 to +0.0544 chip in periods 7 to 9 for lags up to 800, seven bench runs equal tag for tag), and the search taking the wrong chip from 850 samples of lag
      - not run
      - not run
      - not run
