@@ -138,10 +138,10 @@ runs/016-release-3.2.png: $(R32_PICTURE)/points.txt $(R32_FINAL)/6_final.def scr
 R32_RESET_PATH_CASES = $(R32)/reset-paths-cases
 
 .PHONY: release32-reset-paths-cases
-release32-reset-paths-cases:
+release32-reset-paths-cases: $(R31_PARASITICS_SPEF)
 	@rm -rf $(R32_RESET_PATH_CASES) && mkdir -p $(R32_RESET_PATH_CASES)
 	@if RESET_PATH_OUTPUTS="$(R32_RESET_OUTPUTS)" $(MAKE) --no-print-directory release31-reset-paths-run \
-		RESET_PATHS_ARGS="$(R31_FINAL)/6_final.odb $(R31)/signoff constraints/func_fast.sdc $(R32_RESET_PATH_CASES)/release31 slow" \
+		RESET_PATHS_ARGS="$(R31_FINAL)/6_final.odb $(R31_PARASITICS) constraints/func_fast.sdc $(R32_RESET_PATH_CASES)/release31 slow" \
 		> $(R32_RESET_PATH_CASES)/release31.log 2>&1; then echo "FAIL: release 3.1's layout passed"; exit 1; fi
 	@grep -q "registers named u_link.core_reset_echoed" $(R32_RESET_PATH_CASES)/release31.log \
 		|| { echo "FAIL: release 3.1's layout failed without its message"; tail -3 $(R32_RESET_PATH_CASES)/release31.log; exit 1; }

@@ -261,6 +261,24 @@ passed. The record check has nothing to compare in a configuration's first recor
 run. ``make release32-handoff`` then gave ``views-equiv: ... is equivalent to the
 RTL`` and ``netlist_bench: the netlist meets the bench and its search bound``.
 
+A clean checkout of commit 0d64140, beside the lock, then ran ``make release10-check
+release20-check release30-check release31-check release32-signoff release32-handoff
+release32-check release32-reset-paths-cases`` in 33 minutes. Releases 1.0, 2.0, 3.0
+and 3.1 rebuilt to their recorded digests, the balance made the same edits, and
+release 3.2 rebuilt to ``runs/release-3.2.sha256``. Its sign-off gave the same
+figures with ``SIGNOFF OPEN ... 30 passed; open: mutants`` (the record check now
+passes 16 of 16), every own check passed with the far-reset paths timed from the
+rise, and the hand-off views were equivalent. The last target stopped because it
+read release 3.1's extraction from a whole sign-off that the clean checkout had not
+run. It now reads the parasitics run that the clock comparison makes, and passed in
+the same checkout:
+
+.. code-block:: text
+
+   ok: release31 rejected: reset_paths: 0 registers named u_link.core_reset_echoed
+   ok: both edges rejected: u_link.core_reset_echoed  clk_core  setup  -1.088 ns to
+       u_sequencer.u_config_tmr_c/g_bank[0].u_bank_gate.u_cell/GATE  hold  0.437 ns
+
 .. list-table::
    :header-rows: 1
 
