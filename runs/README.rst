@@ -148,7 +148,7 @@ followed.
      - not run
      - not run
    * - 016-release-3.2 (47,044 cells at synthesis, 444 clock gates, 5,868 spares)
-     - Release 3.1 with the link's core halves waiting for the fabric half to see a core reset; new layout with release 3.1's settings on its outline and pins and the leaf balance in the ECO stage (a first balance on the flow's parasitics gave 205 ps and failed the clock slew); GDS and sign-off in the working build, SIGNOFF OPEN, 29 passed, the mutant item on a ``tool:`` row, clock skew 145 ps (release 3.1: 245 ps), 33.444 mW at the workload
+     - Release 3.1 with the link's core halves waiting for the fabric half to see a core reset; new layout with release 3.1's settings on its outline and pins and the leaf balance in the ECO stage (a first balance on the flow's parasitics gave 205 ps and failed the clock slew); GDS and sign-off in the working build, and from a clean checkout of 0d64140 with the same digests and figures, SIGNOFF OPEN, 30 passed, the mutant item on a ``tool:`` row, clock skew 145 ps (release 3.1: 245 ps), 33.444 mW at the workload
      - +0.309
      - 0
      - +0.037 (fast)
