@@ -1,5 +1,5 @@
 Release 3.2: short core resets, and the clock tree's leaves balanced
-===================================================================
+====================================================================
 
 Release 3.2 is release 3.1 with one fix in the link crossing, built again from
 synthesis on the release 3.1 outline, pins and pin order, with the core clock's leaves
