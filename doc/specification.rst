@@ -357,8 +357,8 @@ A slot is a guard followed by a burst.
    capture window starts at burst sample ``capture_offset`` and takes 2,046 samples.
    The predicted range must place the preamble within 800 samples of the window's
    start: nearer to a whole code period the window holds the code's wrap, whose second
-   peak can win by one chip. With rectangular chips at a quarter of full scale and no
-   noise it did from 850 samples on (``make tracking-sweep``).
+   peak can win by one chip. With rectangular chips at a quarter of full scale,
+   carrier phase zero and no noise it did from 850 samples on (``make tracking-sweep``).
 4. After the last captured sample the loader writes the zero word and the engine runs
    the search. The sequencer sends the ``SEARCH_RESULT``.
 5. If the search detected the preamble, the tracking channel aligns to the code
@@ -451,14 +451,21 @@ sample can lie up to about half a chip into chip 0 and the channel starts that f
 behind the signal. With two samples a chip the loop does not pull such an offset in:
 while every sample stays on its side of the early and late chip edges, the early and
 late sums are equal and the loop keeps its step. For an input at a quarter of full
-scale with ``code_shift`` 6, rectangular chips at 20.46 Msps, no noise and no Doppler,
-the latched code phase lies between 0.43 chip behind and 0.06 chip ahead of the code
-phase of the sample given in the latch cycle, for any lag up to 800 samples and any
-aligning position, from the seventh to the ninth code period after the alignment
-(``make tracking-sweep``, on the release 3.0 RTL, whose channel later releases keep).
-A 1 ms burst tracks for at most about 8.3 code periods. Later the ahead side grows,
-to about 0.47 chip in the 30th period. The
-proportional term is zero until the first dump and is not carried over in word 3.
+scale and carrier phase zero, with ``code_shift`` 6 and any other ``LOOP`` fields, a
+link record whose ``doppler``, ``doppler_rate`` and word 3 are zero, rectangular chips
+at 20.46 Msps, no noise and no Doppler, the latched code phase lies between 0.43 chip
+behind and 0.06 chip ahead of the code phase of the sample given in the latch cycle,
+for any lag up to 800 samples and any aligning position, from the seventh to the ninth code period after the alignment
+(``make tracking-sweep``, with ``LOOP`` 0x1637, on the release 3.0 RTL, whose channel
+later releases keep). The other fields do not matter there: the mixed samples have no
+quadrature part, so ``QP`` and ``e_carrier`` are zero, the carrier step stays zero, and
+``lock_threshold`` acts only through the carrier shifts. At any other carrier phase,
+or with word 3 not zero, the carrier loop or the code correction acts, the path
+of the code phase depends on the carrier phase and on ``carrier_shift``,
+``integrator_shift`` and ``lock_threshold`` too, and no range is given. A 1 ms burst
+tracks for at most about 8.3 code periods. For the same input the ahead side later
+grows, to about 0.47 chip in the 30th period. The proportional term is zero until the
+first dump and is not carried over in word 3.
 ``CODE_STEP = 330357259`` is 10.23 MHz in chips per core cycle times 2^32. The shift of
 11 scales carrier Doppler to code Doppler for the crosslink carrier. The lock counter
 counts up to 15 when ``|IP| > 2 |QP|`` and down to 0 otherwise; the channel is locked

@@ -104,8 +104,10 @@ Sweep over every lag and aligning position
 Random bursts leave the ahead side of the range open. Other random bursts of 30 x
 1,024 samples reached 0.084 chip ahead, and in one of them the error grew steadily
 after the seventh period. ``make tracking-sweep`` gives the range over every lag and
-aligning position for the same input: ``LOOP`` 0x1637, rectangular chips at 20.46 Msps,
-a quarter of full scale, no noise and no Doppler.
+aligning position for the same input: ``LOOP`` 0x1637 (``carrier_shift`` 7,
+``integrator_shift`` 3, ``code_shift`` 6, ``lock_threshold`` 1), rectangular chips at
+20.46 Msps, a quarter of full scale, carrier phase zero, no noise, no Doppler and a
+link record whose ``doppler``, ``doppler_rate`` and word 3 are zero.
 
 What the trajectory depends on
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -113,6 +115,13 @@ What the trajectory depends on
 - The channel takes the samples from the aligning one on, and its loop starts from
   zero. Every sample is +32 or -32, so the mixer gives +-508, the carrier loop sees no
   error, and the code step follows from the early and late chip agreements alone.
+  ``carrier_shift``, ``integrator_shift`` and ``lock_threshold`` change nothing, and
+  the range holds for this input at carrier phase zero only. At another carrier phase
+  the mixed samples have a quadrature part, the carrier loop turns the carrier NCO,
+  the early and late sums follow the residual phase, and the carrier step adds to the
+  code step; the code phase then takes another path, which depends on the carrier
+  loop's fields. The sweep does not model that and was not run at other carrier phases
+  or with a carrier integrator or code correction carried over in the record's word 3.
 - 2,046 samples take exactly 13,300 cycles, so the cycles of the later samples depend
   only on the sub-cycle phase of the aligning one, in 1,023 timing classes.
 - The code phase of a later sample is the aligning sample's position in chip 0 plus
@@ -162,6 +171,9 @@ Figures
 ``make tracking-sweep`` at the working tree after commit c5e1df1 simulated 924,850
 alignments (13.1 million code periods) on four processes in 322 s, and then ran seven
 bench runs two at a time, 5 minutes 36 seconds in all.
+Run again at the working tree after commit 9f0d45d, whose script differed only in its
+docstring and report header, it gave the same figures and alignments, the sweep in
+262 s, and the bench runs again equalled the channel.
 
 .. list-table:: Worst error from the seventh to the ninth code period after the alignment
    :header-rows: 1

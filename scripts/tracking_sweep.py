@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Range of the tracking channel's code-phase error over every lag, aligning position and sample
-timing, for rectangular chips at a quarter of full scale without noise or Doppler, and its check
-against the RTL bench."""
+timing, for rectangular chips at a quarter of full scale and carrier phase zero without noise or
+Doppler, and its check against the RTL bench. At carrier phase zero the mixed samples have no
+quadrature part and the carrier loop stays at rest, so only code_shift of the LOOP word acts; the
+channel below models no carrier loop and holds for that input only."""
 
 import argparse
 import json
@@ -353,8 +355,10 @@ def sweep(arguments):
     work = Path(arguments.work)
     work.mkdir(parents=True, exist_ok=True)
     started = time.time()
-    lines = [f"Code-phase error of the tracking channel, LOOP 0x{LOOP_WORD:04X} (code_shift {shifts.code}), "
-             f"rectangular chips at {LEVEL} LSB, no noise, no Doppler", ""]
+    lines = [f"Code-phase error of the tracking channel, LOOP 0x{LOOP_WORD:04X} (carrier_shift {shifts.carrier}, "
+             f"integrator_shift {shifts.integrator}, code_shift {shifts.code}, lock_threshold "
+             f"{shifts.lock_threshold}), rectangular chips at {LEVEL} LSB, carrier phase zero, no noise, "
+             "no Doppler, record doppler, doppler_rate and word 3 zero", ""]
     with Pool(arguments.processes) as pool:
         sweeper = Sweeper(pool, mixed, shifts.code)
 
